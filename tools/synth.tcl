@@ -34,6 +34,11 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# Gate the clocks of registers that share an enable
+# A gate in place of each hold multiplexer takes about 10,000 cells and
+# their pins out of the spine.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.rpt
