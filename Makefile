@@ -32,10 +32,10 @@ FAST_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
 
 # Cells kept out of synthesis and repair
 # Flops without a scan twin, the scan flops themselves (swapped in after the
-# floorplan), clock gates and latches (instantiated only), the platform's
+# floorplan), latches (instantiated only), the platform's
 # weakest sizes, flops of other thresholds than LVT, and the full adder, whose
 # sum output took 170 ps a stage on the first placed parity paths.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN* \
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN* \
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL FAx1*
 
 # RTL in the order of its file list

@@ -45,5 +45,20 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan_swap: $swapped flops became scan flops"
 
+# Open every clock gate in shift
+# Synthesis ties the gates' test pins low. On scan_en every gate passes the
+# clock, so that each chain shifts whatever its enables hold.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr gates
+}
+puts "scan_swap: $gates clock gates opened by scan_en"
+
 write_db $::env(FLOW_DIR)/2_4_scan_swap.odb
 write_def $::env(FLOW_DIR)/2_4_scan_swap.def
