@@ -278,6 +278,14 @@ module gsf_recall
         replaying[i]   <= 1'b0;
         recall_held[i] <= 1'b0;
         ahead_valid[i] <= 1'b0;
+
+        // Clear the request of entry 0
+        // Entry 0 takes no host or device request, so only the outcome
+        // fields of its request are ever written. The rest hold zero and
+        // leave no register behind.
+        if (i == 0) begin
+          request[i] <= '0;
+        end
       end else begin
 
         // allocate at issue
