@@ -71,7 +71,7 @@ proc location {inst} {
     return [list $x $y]
 }
 proc chains_of {insts count} {
-    set by_height [lsort -integer -decreasing -index 1 [lmap inst $insts { list $inst {*}[location $inst] }]]
+    set by_height [lsort -integer -decreasing -index 2 [lmap inst $insts { list $inst {*}[location $inst] }]]
     set chains {}
     set total [llength $by_height]
     for {set index 0} {$index < $count} {incr index} {
