@@ -41,9 +41,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN* \
 # RTL in the order of its file list
 RTL_FILES := $(shell sed -e 's/\/\/.*//' -e 's/#.*//' rtl/files.f 2>/dev/null | grep -v '^[[:space:]]*[-+]' )
 
-# Synthesis puts the kit's integrated clock gate in place of the behavioural one
-CLOCK_GATE_MAP := flow/synth_map/gsf_clock_gate.v
-SYNTH_RTL_FILES := $(patsubst %/gsf_clock_gate.sv,$(CLOCK_GATE_MAP),$(RTL_FILES))
+SYNTH_RTL_FILES := $(RTL_FILES)
 
 export MACROS DESIGN PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SDC RTL_FILES SYNTH_RTL_FILES
 export FLOW_DIR := $(FLOW)

@@ -176,9 +176,11 @@ Units
      - gsf_reset
      - reset synchronizers and the core reset handshake
 
-SRAMs, clock gates and synchronizers sit behind the wrappers gsf_sram,
-gsf_clock_gate (ICG with its test enable on ``scan_en``) and gsf_sync (two
-flops, no reset).
+SRAMs and synchronizers sit behind the wrappers gsf_sram and gsf_sync (two
+flops, no reset). The RTL holds no clock gate of its own. Synthesis puts an
+integrated clock gate (ICG) in place of the hold multiplexers of every set of
+8 or more register bits that share an enable, and the scan swap ties each
+gate's test enable to ``scan_en``.
 
 Memories
 ~~~~~~~~

@@ -1,6 +1,5 @@
 rtl/gsf_pkg.sv
 rtl/gsf_sync.sv
-rtl/gsf_clock_gate.sv
 rtl/gsf_sram.sv
 rtl/gsf_reset.sv
 rtl/gsf_ring_node.sv
