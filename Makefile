@@ -52,7 +52,7 @@ export SIGNOFF_MODE := func
 export SIGNOFF_ROLE := slow
 
 .PHONY: all views synth floorplan pins pdn scan-swap global-place scan-stitch place flow \
-  check-withdrawn check-withdrawn-bad check-log-bad count-cells count-cells-bad check-floorplan check-floorplan-placed check-floorplan-bad \
+  check-withdrawn check-withdrawn-bad check-log-bad count-cells count-cells-bad check-floorplan check-floorplan-placed check-floorplan-bad check-floorplan-hops-bad \
   ci-flow ci-equivalence equivalence equivalence-rtl equivalence-layout ci-early ci-floorplan model bench signoff-design clean-flow timing-report FORCE
 
 all: place
@@ -185,6 +185,16 @@ check-floorplan-bad:
 	@if $(CHECK_FLOORPLAN) --def $(FLOW)/bad_orientation.def; then \
 	  echo "check-floorplan-bad: a west-facing lo macro passed"; exit 1; \
 	else echo "check-floorplan-bad: the turned macro failed as it must"; fi
+
+# Swap a flop of the northmost chain with one of the southmost, which the check must refuse
+check-floorplan-hops-bad:
+	$(PYTHON) -c 'import json, sys; plan = json.load(open(sys.argv[1])); core = [c for c in plan["chains"] if c["clock"] == "clk"]; \
+	  north, south = core[0]["flops"], core[-1]["flops"]; middle = len(south) // 2; \
+	  north[0], south[middle] = south[middle], north[0]; json.dump(plan, open(sys.argv[2], "w"))' \
+	  $(FLOW)/reports/scan_chains.json $(FLOW)/bad_chains.json
+	@if $(CHECK_FLOORPLAN) --def $(FLOW)/3_2_scan_stitch.def --chains $(FLOW)/bad_chains.json; then \
+	  echo "check-floorplan-hops-bad: chains crossing the core passed"; exit 1; \
+	else echo "check-floorplan-hops-bad: the chains crossing the core failed as they must"; fi
 
 # Continuous integration
 ci-flow: $(FLOW)/3_2_scan_stitch.odb check-withdrawn

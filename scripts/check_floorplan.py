@@ -257,6 +257,20 @@ def main():
     report.check(sorted(flops) == sorted(stitched), f"{len(stitched)} of {len(flops)} scan flops on chains, each once")
     plain = [name for name, component in components.items() if re.match(r"(DFF|DHL|DLL)", component["master"])]
     report.check(not plain, f"{len(plain)} flops without scan")
+    # Bound each chain's north-south hops
+    # A chain runs west to east through one band of rows, so a hop between
+    # neighbours in the chain that spans a quarter of the core crosses the
+    # spine for nothing and loads its vertical tracks.
+    core_height = plan["core"][3] - plan["core"][1]
+    hop_limit = core_height / 4
+    for chain in chains["chains"]:
+        places = [components[flop] for flop in chain["flops"] if flop in components]
+        hops = [abs(after["y"] - before["y"]) for before, after in zip(places, places[1:])
+                if before["y"] is not None and after["y"] is not None]
+        longest = max(hops, default=0.0)
+        report.check(len(hops) == len(chain["flops"]) - 1 and longest <= hop_limit,
+                     f"chain to {chain['out']}: longest north-south hop {longest:.1f} um (limit {hop_limit:.1f})")
+
     for chain in chains["chains"]:
         last = chain["flops"][-1] if chain["flops"] else None
         report.check(last not in first_stages, f"chain to {chain['out']} ends on {last}, no synchronizer first stage")
