@@ -787,7 +787,7 @@ inside the cells. The clock routes on M4 to M7. M8 and M9 carry only power.
      - followpin rails on every row
      - standard cell supply
    * - M5
-     - straps 0.12 um wide, 5.4 um pitch
+     - straps 0.12 um wide, 10.8 um pitch
      - reach the macros' M4 supply pins
    * - M6
      - straps 0.288 um wide, 5.4 um pitch
@@ -798,6 +798,14 @@ inside the cells. The clock routes on M4 to M7. M8 and M9 carry only power.
    * - M8, M9
      - mesh 1.6 um wide, 10 um pitch
      - block supply, with the M9 straps as the block's supply pins
+
+Each M5 strap reaches the rails through a via stack on every row, and the
+stacks' pads take M3 and M4 tracks along the strap. The cell density in a
+band from 0.27 um west to 0.27 um east of each strap pair is therefore held
+to 40% in placement. The global route overflowed by single tracks in
+gcells under the straps at a pitch of 5.4 um, and detailed placement refused
+the taps under bands of that pitch, so the pitch is 10.8 um. The rails carry
+little current, so the longer span between straps adds little drop.
 
 The M6 to M8 vias use a cut pitch of 78 nm and the M8 to M9 vias 114 nm,
 because the default via arrays break the kit's V6 and V8 spacing rules. The

@@ -33,6 +33,44 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# Thin out the cells under the M5 straps
+# Each strap reaches the rails through a via stack on every row, whose pads
+# take M3 and M4 tracks along the strap. Global routing overflowed only in
+# gcells under the straps, so the placer keeps the cells there sparse.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set strap_columns {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < [$core dy] / 2} {
+                continue
+            }
+            lappend strap_columns [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set strap_columns [lsort -integer -index 0 $strap_columns]
+set margin [expr {round($strap_keepout_margin * $dbu)}]
+set spans {}
+foreach column $strap_columns {
+    lassign $column left right
+    if {[llength $spans] && $left - [lindex $spans end 1] <= $margin} {
+        lset spans end 1 [expr {max($right, [lindex $spans end 1])}]
+    } else {
+        lappend spans [list $left $right]
+    }
+}
+set keepouts 0
+foreach span $spans {
+    lassign $span left right
+    create_blockage -region [list [expr {double($left - $margin) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+        [expr {double($right + $margin) / $dbu}] [expr {double([$core yMax]) / $dbu}]] -max_density $strap_keepout_density
+    incr keepouts
+}
+puts "pdn: $keepouts strap pairs with cell density held to $strap_keepout_density%"
+
 # Check every supply net
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -4,7 +4,14 @@ source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/2_4_scan_swap.odb
 source flow/timing.tcl
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Hold back the router's share of each layer
+# The placer's routability mode then inflates cells against the capacities
+# that global routing will see, not against the whole tracks.
+set_global_routing_layer_adjustment $pin_access_layers $pin_access_reserve
+set_global_routing_layer_adjustment $upper_layers $upper_reserve
+
+global_placement -timing_driven -routability_driven -density $place_density \
+    -routability_target_rc_metric $place_route_demand
 
 # Check that every supply pin is on its net and the grid is whole
 # Cells sit off the rails until detailed placement, so the grid is checked

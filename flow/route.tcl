@@ -21,16 +21,13 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
 # Global route on M2 to M7
-# M8 and M9 carry only the power mesh. M2 to M4 keep the platform's quarter of
-# their tracks for pin access. M5 to M7 keep a tenth, because the traffic
-# between the spine and the macro rows crosses the spine on the vertical
-# layers, where a quarter held back overflowed while tracks stayed free, and
-# no cell pin lies that high.
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.10
+# M8 and M9 carry only the power mesh. The routing rounds are given, because
+# the router's early end stopped with single tracks over the reserve.
+set_global_routing_layer_adjustment $pin_access_layers $pin_access_reserve
+set_global_routing_layer_adjustment $upper_layers $upper_reserve
 set congestion_report $reports/5_1_congestion.rpt
 file delete -force $congestion_report $reports/5_1_congestion_repaired.rpt
-global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+global_route -congestion_report_file $congestion_report -congestion_iterations $route_rounds -allow_congestion -verbose
 
 # Stop on overflow
 # The congestion report lists each gcell that overflows. Detailed routing of

@@ -16,7 +16,9 @@ set pin_layers {M4 M6}
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 10.8
+set strap_keepout_margin 0.27
+set strap_keepout_density 40
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
@@ -25,7 +27,17 @@ set mesh_pitch 10.0
 set supply_layer M9
 
 # Placement
-set place_density 0.62
+set place_density 0.58
+set place_route_demand 0.80
+
+# Global routing
+# M2 and M3 reach the cell pins and keep a quarter of their tracks for that.
+# M4 to M7 hold no cell pin and keep a tenth.
+set pin_access_layers M2-M3
+set pin_access_reserve 0.25
+set upper_layers M4-M7
+set upper_reserve 0.10
+set route_rounds 100
 set place_repair_timing 1
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -72,8 +72,9 @@ def read_def(path):
                                "y": int(place.group(2)) / scale if place else None,
                                "layers": set(re.findall(r"\+ LAYER (\S+)", entry))}
 
+    # hard blockages only, since partial ones only thin out the cells
     blockages = [[int(value) / scale for value in match] for match in
-                 re.findall(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("BLOCKAGES"))]
+                 re.findall(r"PLACEMENT(?: \+ (?:SOFT|FIXED|PUSHDOWN))* +RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("BLOCKAGES"))]
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.MULTILINE):
         x, y, count, _, step, _ = (int(value) for value in match.groups())
