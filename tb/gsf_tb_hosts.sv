@@ -88,6 +88,8 @@ module gsf_tb_hosts (
   int bisnp_stall_percent;
   int bisnp_stall_max;
   bit hold_bisnp;
+  int slow_host;
+  int slow_delay;
 
   // Scripted requests and their results
   script_t script[$];
@@ -156,6 +158,8 @@ module gsf_tb_hosts (
     bisnp_stall_percent = 0;
     bisnp_stall_max = 1;
     hold_bisnp = 0;
+    slow_host = -1;
+    slow_delay = 0;
     script.delete();
     writebacks.delete();
   endfunction
@@ -669,7 +673,10 @@ module gsf_tb_hosts (
     end
   endtask
 
-  function automatic int answer_delay();
+  function automatic int answer_delay(int host);
+    if (host == slow_host) begin
+      return slow_delay;
+    end
     if (late_percent > 0 && chance(late_percent)) begin
       return random_range(late_delay_min, late_delay_max);
     end
@@ -806,9 +813,9 @@ module gsf_tb_hosts (
       end
       if (handlers[index].phase == 1 && !writebacks_open(handlers[index])) begin
         if (answer_from_arrival) begin
-          handlers[index].due = handlers[index].snoop.cycle + answer_delay();
+          handlers[index].due = handlers[index].snoop.cycle + answer_delay(handlers[index].snoop.host);
         end else begin
-          handlers[index].due = cycle + answer_delay();
+          handlers[index].due = cycle + answer_delay(handlers[index].snoop.host);
         end
         handlers[index].phase = 2;
       end

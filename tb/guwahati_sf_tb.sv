@@ -1093,6 +1093,198 @@ module guwahati_sf_tb;
     quiet(4000);
   endtask
 
+  // Probes on lines that no one holds, one every gap cycles, each of which must see the uncontended latency of 6.
+  // RD_NC and DRD of untracked lines change no set, so no forced write can delay them.
+  task automatic probe_latency(input int port, input int count, input int gap, input bit [3:0] banks, input int tag,
+                               string what);
+    int ids[$];
+    int bank;
+    int slow;
+    request_t request;
+    bank = 0;
+    for (int index = 0; index < count; index++) begin
+      line_t addr;
+      while (!banks[bank]) begin
+        bank = (bank + 1) % 4;
+      end
+      addr = test_line(bank, 8'(index), 17'(tag), index % 4);
+      if (port == 0) begin
+        ids.push_back(u_hosts.post(index % 4, u_hosts.OP_RD_NC, addr));
+      end else begin
+        ids.push_back(u_device.post(DRD[1:0], addr));
+      end
+      bank = (bank + 1) % 4;
+      idle_cycles(gap);
+    end
+    slow = 0;
+    foreach (ids[index]) begin
+      if (port == 0) begin
+        wait_host(ids[index], request);
+      end else begin
+        wait_device(ids[index], request);
+      end
+      if (request.result_cycle - request.accept_cycle != 6) begin
+        slow++;
+        report_error($sformatf("%s: %s accepted at %0d took %0d cycles, expected 6", what, request_text(request),
+                               request.accept_cycle, request.result_cycle - request.accept_cycle));
+      end
+    end
+    $display("cycle %0d: %s, %0d of %0d probes on time", cycle, what, count - slow, count);
+  endtask
+
+  // A device replay in one bank takes no issue slot of the host port in another. The host stream goes every
+  // other cycle, because back-to-back passes of one bank can meet a forced write, and the second round shifts
+  // it by a cycle so that one of them issues in the cycle of the replay.
+  task automatic host_stream_across_replay();
+    request_t request;
+    int mark;
+    int id;
+    line_t line;
+    u_hosts.snoop_delay_min = 20;
+    u_hosts.snoop_delay_max = 20;
+    for (int phase = 0; phase < 2; phase++) begin
+      line = test_line(1, 8'h6A + 8'(phase), 17'h006F0, 2);
+      host_step(2, u_hosts.OP_RD_E, line, request);
+      quiet(2000);
+      mark = snoop_next;
+      id = u_device.post(DRD[1:0], line);
+      wait_snoop(mark, 2, BISNP_DATA, line, "DRD before a host stream");
+      idle_cycles(phase);
+      probe_latency(0, 24, 2, 4'b0001, 17'h006F1 + phase, "host stream in bank 0 across a device replay in bank 1");
+      wait_device(id, request);
+      expect_flags(request, GRANT_NONE, 1, 1, 0, "DRD replayed under a host stream");
+      quiet(2000);
+    end
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+  endtask
+
+  // The snooped host reads its sector around its own BIRsp. Until the recall's request has replayed the read
+  // must retry, and afterwards it is served, so it never parks.
+  task automatic read_around_answer(input int offset, inout int retries, inout int served);
+    request_t request;
+    request_t read_request;
+    int mark;
+    int write_id;
+    int read_id;
+    line_t line;
+    line = test_line(1, 8'hF0 + 8'(offset), 17'h00720 + 17'(offset), 0);
+    host_step(3, u_hosts.OP_RD_E, line, request);
+
+    // Let the read data arrive first, so that host 3 answers a fixed time after the BISnp
+    while (fills.size() > 0) begin
+      @(posedge clk);
+    end
+    mark = snoop_next;
+    write_id = u_device.post(DRD[1:0], line);
+    wait_snoop(mark, 3, BISNP_DATA, line, "DRD before a read by the snooped host");
+    idle_cycles(offset);
+    read_id = u_hosts.post_raw(3, RD_S, line | 1);
+    wait_host(read_id, read_request);
+    wait_device(write_id, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 0, $sformatf("DRD with a read by its snooped host %0d cycles behind",
+                                                         offset));
+    if (read_request.result[94] && !read_request.result[95]) begin
+      report_error($sformatf("read by the snooped host %0d cycles after its BISnp parked (flags %b), expected a retry",
+                             offset, read_request.result[95:88]));
+    end
+    if (snoops.exists(mark)) begin
+      $display("cycle %0d: read %0d cycles after BIRsp of entry %0d, flags %b", cycle,
+               read_request.accept_cycle - snoops[mark].answer_cycle, snoops[mark].bi_tag[4:0],
+               read_request.result[95:88]);
+    end
+    retries += read_request.result[95];
+    served += read_request.result[89:88] == GRANT_S;
+    idle_cycles(40);
+  endtask
+
+  // Recalls and parked requests on entries across the queue, behind one recall that host 1 answers late
+  task automatic entries_behind_slow_recall();
+    request_t request;
+    int mark;
+    int id;
+    int ids[$];
+    int retries;
+    int served;
+    line_t held;
+    line_t victim;
+    line_t fresh;
+
+    // Host 1 owns a line of bank 2 and answers its BISnp long after the steps below
+    held = test_line(2, 8'hE4, 17'h00700, 0);
+    host_step(1, u_hosts.OP_RD_E, held, request);
+    quiet(2000);
+    u_hosts.slow_host = 1;
+    u_hosts.slow_delay = 3000;
+    mark = snoop_next;
+    ids.push_back(u_device.post(DRD[1:0], held));
+    wait_snoop(mark, 1, BISNP_DATA, held, "slow recall");
+    ids.push_back(u_hosts.post(0, u_hosts.OP_RD_S, held | 1));
+    ids.push_back(u_hosts.post(2, u_hosts.OP_RD_S, held | 2));
+    wait_accepted("requests parked behind the slow recall");
+    idle_cycles(20);
+
+    // Fill a set of bank 3 so that NRU points at way 0
+    victim = test_line(3, 8'hE5, 17'h00710, 0);
+    host_step(2, u_hosts.OP_RD_S, victim, request);
+    for (int way = 1; way < 4; way++) begin
+      host_step(0, u_hosts.OP_RD_S, test_line(3, 8'hE5, 17'h00710 + way, 0), request);
+    end
+    idle_cycles(20);
+
+    // Recall way 0 for an exclusive read, then allocate into the set while that recall waits
+    $display("cycle %0d: allocation behind the recall of its victim", cycle);
+    u_hosts.snoop_delay_min = 300;
+    u_hosts.snoop_delay_max = 300;
+    mark = snoop_next;
+    id = u_hosts.post(3, u_hosts.OP_RD_E, victim | 1);
+    wait_snoop(mark, 2, BISNP_INV_BLK, victim, "RD_E over the future victim");
+    fresh = test_line(3, 8'hE5, 17'h00714, 0);
+    ids.push_back(u_hosts.post(0, u_hosts.OP_RD_S, fresh));
+    wait_accepted("allocation behind its victim's recall");
+    idle_cycles(12);
+    probe_latency(0, 24, 3, 4'b0111, 17'h00730, "host probes while an allocation waits for its victim");
+    probe_latency(1, 24, 3, 4'b0111, 17'h00731, "device probes while an allocation waits for its victim");
+    wait_host(id, request);
+    expect_flags(request, GRANT_E, 1, 1, 0, "RD_E over the future victim");
+    wait_host(ids[$], request);
+    expect_flags(request, GRANT_S, request.result[93], 1, 0, "allocation behind its victim's recall");
+    if (request.result_cycle <= request.accept_cycle + 200) begin
+      report_error("allocation finished before the recall of its victim");
+    end
+    u_hosts.snoop_delay_min = 30;
+    u_hosts.snoop_delay_max = 30;
+    idle_cycles(200);
+
+    // Park more requests behind the slow recall, on both ends of the queue, and probe both ports
+    $display("cycle %0d: requests parked across the queue", cycle);
+    ids.push_back(u_hosts.post(3, u_hosts.OP_RD_S, held | 3));
+    ids.push_back(u_hosts.post(0, u_hosts.OP_RD_S, held | 2));
+    ids.push_back(u_hosts.post(2, u_hosts.OP_RD_S, held | 3));
+    for (int index = 0; index < 4; index++) begin
+      void'(u_device.post(index % 2 == 0 ? DRD[1:0] : DWR[1:0], held | line_t'(1 + index % 3)));
+    end
+    wait_accepted("requests parked across the queue");
+    idle_cycles(12);
+    probe_latency(0, 24, 4, 4'b1011, 17'h00732, "host probes beside parked requests");
+    probe_latency(1, 24, 4, 4'b1011, 17'h00733, "device probes beside parked requests");
+
+    // The snooped host reads around its own BIRsp
+    $display("cycle %0d: reads by the snooped host around its BIRsp", cycle);
+    retries = 0;
+    served = 0;
+    for (int offset = 20; offset < 36; offset++) begin
+      read_around_answer(offset, retries, served);
+    end
+    $display("cycle %0d: %0d reads retried, %0d served", cycle, retries, served);
+
+    // Let the slow recall finish and everything behind it replay
+    u_hosts.slow_host = -1;
+    quiet(8000);
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+  endtask
+
   task automatic run_recall();
     request_t request;
     request_t read_request;
@@ -1216,6 +1408,12 @@ module guwahati_sf_tb;
     for (int offset = 0; offset < 16; offset++) begin
       victim_under_recall(offset);
     end
+
+    // Host issue beside a device replay, and requests on entries across the recall queue
+    $display("cycle %0d: host stream across a device replay", cycle);
+    host_stream_across_replay();
+    $display("cycle %0d: entries behind a slow recall", cycle);
+    entries_behind_slow_recall();
 
     // Random traffic with BISnp back-pressure, late and stale BIRsps
     $display("cycle %0d: random traffic with late and stale BIRsps", cycle);
