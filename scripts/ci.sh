@@ -27,9 +27,9 @@ step() {
 step model-tests python3 -m pytest -q model
 step model-cases python3 model/gen_cases.py --check
 
-# Lock, design, bench and mutants
+# Lock, design, bench, mutants and coverage
 step signoff-function signoff run -j "${THREADS}" signoff/guwahati_sf.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci-function
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 # Flow through global placement and its checks
 step flow make ci-flow THREADS="${THREADS}"
