@@ -27,7 +27,7 @@ step() {
 step model-tests python3 -m pytest -q model
 step model-cases python3 model/gen_cases.py --check
 
-# Lock, design, bench, mutants and coverage
+# Lock, design, bench and mutants
 step signoff-function signoff run -j "${THREADS}" signoff/guwahati_sf.toml \
   --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
