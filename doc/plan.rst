@@ -793,7 +793,7 @@ inside the cells. The clock routes on M4 to M7. M8 and M9 carry only power.
      - straps 0.288 um wide, 5.4 um pitch
      - spread current across the rows
    * - M7
-     - via stacks only
+     - straps 0.544 um wide, 21.6 um pitch
      - connect M6 to M8
    * - M8, M9
      - mesh 1.6 um wide, 10 um pitch

@@ -16,14 +16,17 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset [expr {$m6_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Stacked vias from M6 to M8 keep V6 cuts 78 nm apart, and M8 to M9 cuts
-# 114 nm apart, because the kit's array spacing breaks the deck's V6 and V8 rules.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+# M6 reaches M8 through M7 straps, since a stack where M6 and M8 overlap
+# left M7 bars wider than the deck allows. V6 cuts stand 78 nm apart and V8
+# cuts 114 nm, because the kit's array spacing breaks the deck's V6 and V8 rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro supply pins on M4 reach the M5 straps

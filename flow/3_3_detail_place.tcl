@@ -12,7 +12,9 @@ if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} {
 
 # Buffer the ports and repair slew, load and fanout
 buffer_ports -inputs -outputs
-repair_design -case_ports
+# Keep a tenth of each slew limit in hand, because scan_en reaches every clock
+# gate's test pin through a long tree whose routed wires come out slower.
+repair_design -case_ports -slew_margin $place_slew_margin
 if {$place_repair_timing} {
     repair_timing -setup -setup_margin 0
 }

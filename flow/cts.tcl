@@ -160,12 +160,12 @@ foreach iterm $macro_clock_pins {
     regsub -all {[.\[\]]} $name _ stem
     $iterm connect [lindex $feeds 0 0]
     insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name/clk] -location $location \
-        -buffer_name ${stem}_clock -net_name ${stem}_clock
+        -buffer_name ${stem}_clock -net_name ${stem}_clock_net
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
 
     # Drive the buffer from a relay
     set relay [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] ${stem}_clock_relay]
-    set relay_net [odb::dbNet_create $block ${stem}_clock_relay]
+    set relay_net [odb::dbNet_create $block ${stem}_clock_feed]
     $relay_net setSigType CLOCK
     $relay setPlacementStatus PLACED
     [$relay findITerm Y] connect $relay_net

@@ -72,7 +72,7 @@ foreach net [$block getNets] {
 
 # Repair slew, setup and hold
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 

@@ -20,6 +20,19 @@ set_propagated_clock [all_clocks]
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
+# Lift the density limits under the straps
+# They only thin out placement, and the filler would leave their bands empty,
+# which breaks the n-well between taps.
+set block [ord::get_db_block]
+set limits 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+        incr limits
+    }
+}
+puts "finish: $limits density limits lifted before fill"
+
 # Fill every row
 # Plain fillers only, because decap cells placed after routing can break the
 # spacing to wires that already pass over them. Each threshold needs its own

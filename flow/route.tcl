@@ -51,7 +51,7 @@ if {$overflow > 0} {
 
 # Repair on global routes
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 global_route -start_incremental

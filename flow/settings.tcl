@@ -22,6 +22,9 @@ set strap_keepout_density 40
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch 21.6
 set mesh_width 1.6
 set mesh_pitch 10.0
 set supply_layer M9
@@ -39,6 +42,7 @@ set upper_layers M4-M7
 set upper_reserve 0.10
 set route_rounds 100
 set place_repair_timing 1
+set place_slew_margin 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
