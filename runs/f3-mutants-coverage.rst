@@ -99,3 +99,18 @@ and, at cycle 6159, two device writes of one line taking effect out of
 acceptance order, both after parking. This is a fault of the RTL against the
 order rule of "Guwahati-SF interface", section "Order where requests meet",
 and it stays a known miss of the testbench.
+
+The coverage check of commit cfa29a6 failed in the same way, at the same
+cycles, so no line or branch figures were produced and no exclusion was
+added. The coverage check of an earlier RTL (99.6% of lines and 98.7% of
+branches, all runs passing) is the latest figure. CI now runs the coverage
+check in its function step, so CI fails until the order fault is fixed.
+
+The design and bench checks pass on commit cfa29a6::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 282 s
+    figures: bench_uncontended_latency=6 bench_lookups_per_cycle=1.709
+
+The project's bench script passes all twelve runs. Gate simulation and the
+layout checks were not run.
