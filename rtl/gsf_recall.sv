@@ -150,6 +150,7 @@ module gsf_recall
   logic [3:0][RQ_DEPTH-1:0] park_on;
   logic [RQ_DEPTH-1:0]      free_now;
   logic [RQ_DEPTH-1:0]      decided;
+  logic [3:0]               blocker_left;
 
   always_comb begin
     for (int i = 0; i < RQ_DEPTH; i++) begin
@@ -160,11 +161,11 @@ module gsf_recall
       end
     end
     for (int k = 0; k < 4; k++) begin
-      park_on[k] = '0;
-      if (~action[k].wait_sequencer & (generation[INDEX_W'(action[k].blocker)] == action[k].generation)) begin
+      blocker_left[k] = free_now[INDEX_W'(action[k].blocker)] | (generation[INDEX_W'(action[k].blocker)] != action[k].generation);
+      park_on[k]      = '0;
+      if (~action[k].wait_sequencer & ~blocker_left[k]) begin
         park_on[k][INDEX_W'(action[k].blocker)] = 1'b1;
       end
-      park_on[k] = park_on[k] & ~free_now;
     end
   end
 
@@ -297,7 +298,6 @@ module gsf_recall
           has_request[i] <= 1'b0;
           replaying[i]   <= 1'b0;
           recall_held[i] <= 1'b0;
-          ahead_valid[i] <= 1'b0;
           line[i]        <= host_alloc_pass.addr[28:0];
         end
         if (dev_alloc & (dev_entry == ENTRY_W'(i))) begin
@@ -308,7 +308,6 @@ module gsf_recall
           has_request[i] <= 1'b0;
           replaying[i]   <= 1'b0;
           recall_held[i] <= 1'b0;
-          ahead_valid[i] <= 1'b0;
           line[i]        <= dev_alloc_pass.addr[28:0];
         end
 
@@ -318,11 +317,13 @@ module gsf_recall
           replaying[i] <= 1'b1;
         end
 
-        // stop waiting on an entry that has replayed or left, and forget
-        // the entry ahead once it has left
+        // Stop waiting on an entry that has replayed or left. When the entry
+        // ahead leaves, take over its own entry ahead, so that the replay
+        // still finds the older requests parked on the sector.
         wait_on[i] <= wait_on[i] & ~free_now & ~decided;
         if (free_now[INDEX_W'(ahead[i])]) begin
-          ahead_valid[i] <= 1'b0;
+          ahead[i]       <= ahead[INDEX_W'(ahead[i])];
+          ahead_valid[i] <= ahead_valid[i] & ahead_valid[INDEX_W'(ahead[i])];
         end
 
         // update-stage outcome
@@ -334,16 +335,28 @@ module gsf_recall
             line[i]             <= action[k].line;
             recall_held[i]      <= action[k].recall & action[k].request;
             has_request[i]      <= action[k].request;
-            ahead_valid[i]      <= 1'b0;
+
+            // A leaving entry keeps its entry ahead for a request that
+            // parks behind it in the same few cycles
+            if (~action[k].free) begin
+              ahead_valid[i] <= 1'b0;
+            end
             if (action[k].free) begin
               state[i] <= FREE;
             end
+
+            // Park behind the blocker, or replay at once behind the
+            // blocker's own entry ahead when the blocker has just left
             if (action[k].park) begin
               state[i]          <= PARKED;
               wait_sequencer[i] <= action[k].wait_sequencer;
               wait_on[i]        <= park_on[k];
               ahead_valid[i]    <= park_on[k] != '0;
               ahead[i]          <= action[k].blocker;
+              if (~action[k].wait_sequencer & blocker_left[k]) begin
+                ahead_valid[i] <= ahead_valid[INDEX_W'(action[k].blocker)];
+                ahead[i]       <= ahead[INDEX_W'(action[k].blocker)];
+              end
             end
             if (action[k].recall) begin
               state[i]                <= RECALL;
