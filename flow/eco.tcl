@@ -46,11 +46,15 @@ proc report_slack {stage file} {
 }
 
 # Count what is left to repair
+# scan_en loses its case value here, because a constant net's slew is left
+# out of the count while sign-off judges it at every clock gate and flop.
 set before [report_slack eco $reports/5_3_eco_before_slack.tsv]
+unset_case_analysis [get_ports scan_en]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts "eco: $limits slew, load and fanout violations"
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && $limits == 0} {
     puts "eco: nothing to repair, the routed database passes unchanged"
+    set_case_analysis 0 [get_ports scan_en]
     file copy -force $reports/5_3_eco_before_slack.tsv $reports/5_3_eco_slack.tsv
     write_db $::env(FLOW_DIR)/5_3_eco.odb
     write_def $::env(FLOW_DIR)/5_3_eco.def
@@ -73,6 +77,7 @@ foreach net [$block getNets] {
 # Repair slew, setup and hold
 global_route -start_incremental
 repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 
@@ -154,4 +159,5 @@ write_spef $::env(FLOW_DIR)/5_3_eco.spef
 read_spef -corner slow $::env(FLOW_DIR)/5_3_eco.spef
 read_spef -corner fast $::env(FLOW_DIR)/5_3_eco.spef
 report_slack eco $reports/5_3_eco_slack.tsv
+unset_case_analysis [get_ports scan_en]
 puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] load and [sta::max_fanout_violation_count] fanout violations left"
