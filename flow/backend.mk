@@ -6,6 +6,8 @@ REPORTS := $(FLOW)/reports
 HANDOFF := $(BUILD)/handoff
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --layout "$(LAYOUT_RUN)"
@@ -93,7 +95,7 @@ SIGNOFF_SCRIPTS += clock-report pin-order macro-ir
 
 signoff-full: $(FLOW)/6_final.def $(FLOW)/6_final.gds
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	echo "signoff-full: exit $$status"; exit $$status
 

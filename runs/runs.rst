@@ -110,3 +110,80 @@ in this folder.
      - not kept
      - 52% start
      - Global route overflow in the spine, section "Region probe"
+   * - P5
+     - a344c98
+     - global route
+     - +12.2 after the clock tree
+     - 0.0 after the clock tree
+     - +5.4
+     - 4,027 tracks, 1,502 gcells
+     - not routed
+     - 76,149
+     - 51.9% start
+     - Global route closure
+   * - P6
+     - d2c007e, clock gates by synthesis
+     - global route
+     - +12.1 after the clock tree
+     - 0.0 after the clock tree
+     - +6.3
+     - 3,894 tracks, 1,706 gcells
+     - not routed
+     - 63,332 (13.1% SLVT)
+     - 52.0% start
+     - Global route closure
+   * - P7
+     - dcf4165, chains banded by height
+     - global route
+     - +24.1 after the clock tree
+     - 0.0 after the clock tree
+     - +11.8
+     - 61 tracks, 56 gcells
+     - not routed
+     - 60,379 (13.5% SLVT)
+     - 52.0% start
+     - Global route closure
+   * - R1
+     - f70b192
+     - GDS
+     - +33.9 (flow's extraction)
+     - 0.0
+     - +5.9
+     - none
+     - 0 router markers
+     - 60,938 (15.8% SLVT)
+     - 52.0% start
+     - Global route closure
+   * - S1
+     - f70b192 (R1)
+     - whole sign-off
+     - +42.2
+     - 0.0
+     - +6.2
+     - none
+     - M7.W.2 9, V6.S 5,560 in 64 of 320 windows
+     - 60,938
+     - 52.0% start
+     - First whole sign-off run
+   * - R2
+     - M7 straps at 10.8 um
+     - global route
+     - +18.2 after the clock tree
+     - 0.0 after the clock tree
+     - +5.7
+     - 1 track, 1 gcell
+     - not routed
+     - 61,104
+     - 52.0% start
+     - Global route closure
+   * - R3
+     - 4c1cc87
+     - GDS
+     - +22.9 (flow's extraction)
+     - 0.0
+     - +6.6
+     - none
+     - 0 router markers
+     - 60,961 (15.2% SLVT)
+     - 52.0% start
+     - Global route closure

@@ -89,12 +89,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each through its own two-flop synchronizer in u_reset"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops load their scan inputs, so the reset inputs reach no register"
-
 # Resets between the domains
 [[crossing]]
 scheme = "synchroniser"
@@ -121,6 +115,12 @@ reason = "held stable while the acknowledge is high, and read in the ring node o
 scheme = "static"
 from = ["u_ring.u_node.core_resets", "u_ring.u_node.reset_seen"]
 reason = "the epoch and the reset count change only while the core is held in reset, and STATUS[1] is read only through the handshake"
+
+# BIRsp bits 23 to 16 carry nothing the slice reads
+[[allow]]
+what = "unread_input"
+names = ["birsp_data[16]", "birsp_data[17]", "birsp_data[18]", "birsp_data[19]", "birsp_data[20]", "birsp_data[21]", "birsp_data[22]", "birsp_data[23]"]
+reason = "the interface defines BIRsp bits 23 to 16 as ignored"
 
 # Scan ports stand in the RTL, tied low until stitching
 [[inserted]]
