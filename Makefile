@@ -265,6 +265,8 @@ latency-histogram-bad:
 SIGNOFF_SCRIPTS += xcheck scan-shift
 
 # Whole sign-off of the level, from a clean checkout to GDS
+# The scripts added here join the list that the back-end include started.
+signoff-scripts: $(SIGNOFF_SCRIPTS)
 signoff: signoff-full
 
 # Test command of the README
