@@ -102,9 +102,9 @@ First review
        invalidated after a best-effort recall, the result is flagged, and the
        error is logged and counted.
      - * test=parity through CONTROL.inject_parity
-       * Region entries cannot be injected, so their path needs a coverage
-         exclusion with that reason (planned, coverage starts at RTL
-         freeze)
+       * Region entries cannot be injected from the ports, so their parity
+         lines stay uncovered, with no exclusion, inside the 99.4% line
+         coverage of run S3
    * - R8
      - A core reset clears the filter while a host still holds a line in E,
        and a late BIRsp retires a new recall that reused its entry.
@@ -147,7 +147,7 @@ First review
        mean.
      - * The clock report of the flow, port registers' distance from the
          register mean at each corner
-       * Sign-off port skew and constraint checks (planned)
+       * Sign-off port skew and constraint checks (runs S1 to S3)
    * - R12
      - The macro has a typical view only, and a 10% derate times it 50 to
        65 ps too fast at SS.
@@ -156,7 +156,7 @@ First review
        by the FF to TT ratio at the fast corner. Figures on macro paths are
        marked as estimates.
      - * The constraints of every mode, read by each placement run
-       * Sign-off runs with that derate (planned)
+       * Sign-off runs with that derate (runs S1 to S3)
 
 Second review of the plan
 -------------------------
