@@ -187,3 +187,36 @@ in this folder.
      - 60,961 (15.2% SLVT)
      - 52.0% start
      - Global route closure
+   * - S2
+     - 4c1cc87 (R3)
+     - whole sign-off
+     - +26.0
+     - 0.0
+     - +6.0
+     - none
+     - none beyond a stock block's
+     - 60,961
+     - 52.0% start
+     - Whole sign-off runs S2 and S3
+   * - R4
+     - efa0933
+     - GDS
+     - +6.0 (flow's extraction)
+     - 0.0
+     - +10.0
+     - 7 single tracks over the reserve, judged routable
+     - 0 router markers
+     - 61,954 (14.7% SLVT)
+     - 51.9% start, 60% final
+     - Whole sign-off runs S2 and S3
+   * - S3
+     - efa0933 (R4)
+     - whole sign-off
+     - +15.2
+     - 0.0
+     - +9.4
+     - as R4
+     - none beyond a stock block's
+     - 61,954
+     - 51.9% start
+     - Whole sign-off runs S2 and S3

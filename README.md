@@ -10,60 +10,90 @@ fakeram_256x64 macros, and a region summary mirrored in two more macros
 tracks whole 4 KB regions that one host has streamed. The block is one flat
 ASAP7 level, `guwahati_sf`, at 900 MHz with ten macros.
 
-![Placement of run P4 (commit 96ef445), coloured by unit](doc/figures/placement_p4.png)
+![Layout of run R4 (commit efa0933)](doc/figures/layout_r4.png)
 
-The picture is the trial placement of run P4 at commit 96ef445: macros in dark
-grey, the recall queue in orange, host and device port registers in blue and
-cyan, banks 0 to 3 in greens and purples, the result queues in pink at the
-east edge and combinational cells in light grey.
+The picture is the final layout of run R4 at commit efa0933, drawn from its
+GDS: the ten macros in two rows against the north and south edges (drawn as
+their pins, since the kit gives them no layout), the bank logic in the
+channels between each pair, and the spine between the rows with the intake,
+tracker, recall queue and result queues.
 
 ## Targets and results
 
-The design is **not signed off**. No routed database exists yet, so every
-layout, timing-after-routing and deck check of the sign-off command is open.
+The design is **not signed off**. The whole sign-off run S3 on the routed
+design of commit efa0933 passed 27 checks in both modes at every corner and
+failed one: the mutation check caught 25 of 30 mutants over all modules,
+against a bar of 26. Every figure below is from run R4 (layout) and S3
+(sign-off) unless another run is named.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | placed WNS -12.1 ps with ideal clocks | P4, 96ef445 |
-| Trial placement | WNS no worse than -56 ps | -12.1 ps | P4, 96ef445 |
-| Setup after the clock tree | at least 0 | -57.1 ps on an earlier RTL | P2, c6f8e43 |
-| Hold at FF | at least 0 | +7.1 ps after the clock tree, before routing, on an earlier RTL | P2, c6f8e43 |
-| Uncontended latency | at most 7 cycles | 6 cycles | F2 bench, 96ef445 |
-| Sustained workload | at least 1.6 lookups a cycle | 1.709 | F2 bench, 96ef445 |
-| SLVT share | at most 32% of instances | 11.9% | P4, 96ef445 |
-| Starting utilization | 52% | 51.9% (58% after placement) | P4, 96ef445 |
-| Placed instances | about 50,000 | 76,149 at the recall queue depth of 14 | P4, 96ef445 |
-| Outline | 1.25:1, long west to east | core 195.912 by 156.87 um | P4, 96ef445 |
-| Static IR drop | at most 2% per rail | not measured (no routed database) | none |
-| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist and every DEF | P4, 96ef445 |
-| Global routing | no overflow | 3,991 tracks over, vertical, in the spine | P2, c6f8e43 |
+| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | +15.2 ps (extracted, sign-off; macro paths are estimates on a typical view) | S3, efa0933 |
+| Port register skew | within 30 ps of the mean | 6.4 ps at SS | S3, efa0933 |
+| Hold at FF | at least 0 | +9.4 ps (extracted, sign-off) | S3, efa0933 |
+| Uncontended latency | at most 7 cycles | 6 cycles, largest of 7 uncontended requests in the sustained run's histogram | S3, efa0933 |
+| Sustained workload | at least 1.6 lookups a cycle | 1.709 | S3, efa0933 |
+| SLVT share | at most 32% of instances | 14.7% | R4, efa0933 |
+| Static IR drop, 3 mW a macro | at most 2% per rail | 1.93% on VDD and 1.95% on VSS; at a macro's pins at most 1.69% (u_region.u_mirror0, VSS) | S3, efa0933 |
+| Starting utilization | 52% | 51.9% (60% after routing and fill) | R4, efa0933 |
+| Placed instances | about 50,000 | 61,954 standard cells at the recall queue depth of 14 | R4, efa0933 |
+| Outline | 1.25:1, long west to east | core 191.376 by 153.36 um (1.25:1), die 195.696 by 157.68 um | R4, efa0933 |
+| Routing | M1 to M7, M8 and M9 power | no router marker; 7 single tracks over the router's reserve after global routing | R4, efa0933 |
+| DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S3, efa0933 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S3, efa0933 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 17 of 20 | S3, efa0933 |
+| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF and GDS | R4, efa0933 |
 
 Runs are described in [runs/runs.rst](runs/runs.rst) with a record of each.
+
+## Proposed freeze
+
+The outline proposed for RTL freeze is the one of run R4: core 191.376 by
+153.36 um inside a die of 195.696 by 157.68 um, with a die margin of
+2.16 um. It comes from the 55,206 synthesized cells of commit efa0933
+(8,210 um2) and the 7,022 um2 of the ten macros at the starting utilization
+of 52% (51.9% after the core is snapped to the site and row grid), at an
+aspect of 1.25. The RTL proposed for freeze is commit efa0933, with the
+recall queue at 14 entries.
 
 ## What is closed and what is open
 
 Closed:
 - The specification, interface, review table and integration notes in
   [doc/](doc/), the two protocol models, the reference model, and the full
-  RTL with all four banks, both mirrors, the tracker, the recall queue of 14 entries,
-  both result ports, the ring and the scan ports.
-- The testbench with its twelve runs, written from the specification.
-- Constraints for the functional and shift modes, synthesis, floorplan, pins,
-  power grid, scan swap and stitching, and placement, with the trial
-  placement within its bar.
+  RTL with all four banks, both mirrors, the tracker, the recall queue of 14
+  entries, both result ports, the ring and the scan ports.
+- The testbench with its twelve runs, written from the specification, with
+  coverage in CI.
+- The flow from synthesis to GDS: clock gates inserted by synthesis, scan
+  swap and 17 chains stitched by location, floorplan, pins, power grid to
+  M9, placement, clock trees, routing, the scripted ECO stage, fill, the GDS
+  merge and the hand-off views (GDS, LEF, Liberty for each corner, netlist,
+  SPEF, SDC and the pin order).
+- The project's own scripts on the final design: the scan shift through every
+  chain of the final netlist, the four-state reset check, the clock report
+  (macros lead the registers by at least 37.8 ps at FF; port registers within
+  6.1 ps of the mean), the macro IR figures, the latency histogram and the
+  pin order.
 
 Open (each also in [signoff/pending](signoff/pending) with its figure):
-- Global routing overflows in the spine, so no routed database, GDS,
-  hand-off views or whole sign-off run exists yet.
-- The placed instance count is about 70% over the planned 50,000.
-- Setup slack is negative after placement and after the clock tree.
-- Seven mutants survive the bench and still need tests that catch them
-  ([runs/f2-function-checks.rst](runs/f2-function-checks.rst)), and the
-  reset_ring run's check of results during a ring reset is not settled
-  ([tb/README.rst](tb/README.rst)).
-- Coverage, gate simulation, equivalence of a final netlist and the crossing
-  check have not been run, because they need the routed design or start at
-  RTL freeze.
+- Mutants: 25 of 30 caught over all modules against 26 after the park-chain
+  fix ([runs/s3-signoff.rst](runs/s3-signoff.rst)). Three survivors in the
+  recall queue and bank 1 are new and need a directed test, such as a request
+  retried out of the middle of a park chain.
+- Global routing of the final design leaves single tracks over the router's
+  reserve in 7 gcells. The flow goes on because the router judges the design
+  routable, and detailed routing leaves no marker, but the target of no
+  overflow before detailed routing is not met on this commit
+  ([runs/p5-route-closure.rst](runs/p5-route-closure.rst)).
+- The placed instance count is about 24% over the planned 50,000.
+
+Known weaknesses, listed in [tb/README.rst](tb/README.rst): with registers
+started at random values the RTL assertions can fire at the first clock edge,
+a parked request whose replay finds a parity error can let the request behind
+it pass older parked requests, forced writes and region-entry parity errors
+cannot be injected from the ports, and the macro's timing and power views are
+typical only, so every figure on a macro path is an estimate.
 
 ## Building and testing
 
@@ -72,8 +102,8 @@ The test command is:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-bench and mutation checks, the flow through global placement with its
-checks, the equivalence of that netlist with the RTL, the early sign-off on
+bench, mutation and coverage checks, the flow through global placement with
+its checks, the equivalence of that netlist with the RTL, the early sign-off on
 the placed design, the floorplan check and the four-state reset check, and
 ends with a line of passed and failed steps. `.ci/run` installs what it uses
 and calls it.
@@ -86,7 +116,7 @@ Other targets:
 | `make place` | floorplan, pins, power grid, scan, placement |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | back end, each stage saved as a database and DEF |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
-| `make signoff` | the whole level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+| `make signoff` | the whole level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 20 minutes to GDS and 40 for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make model` | the two protocol models (about seven minutes, outside CI) |
 | `make bench` | the twelve testbench runs |
 | `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation |
