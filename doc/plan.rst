@@ -846,26 +846,26 @@ starting utilization of 0.52. The ten macros cover 10 x 16.72 x 42.0 =
 
    * - Quantity
      - First guess
-     - First synthesis
+     - Proposed freeze (commit efa0933, run R4)
    * - standard-cell area
      - 6,000 um2
-     - not yet run
+     - 8,210 um2 (55,206 cells)
    * - core area, (cells + 7,022) / 0.52
      - 25,043 um2
-     - not yet run
+     - 29,349 um2 after snapping (51.9%)
    * - core height, sqrt(area / 1.25)
      - 141.5 um
-     - not yet run
+     - 153.36 um
    * - core width, 1.25 x height
      - 176.9 um
-     - not yet run
+     - 191.376 um
 
-The first synthesis replaces the guess, and the floorplan script computes the
-outline from the synthesized netlist in the same way, with a die margin of
-2.16 um. The outline is fixed at RTL freeze. At the first guess the two macro
-rows take 84 um of the height, which leaves a spine 57.5 um tall. Each row
-needs 16.72 + 2 x (2 x 16.72 + 16) = 115.6 um of the width, which leaves
-(176.9 - 115.6) / 4 = 15.3 um for each of its four gaps.
+The floorplan script computes the outline from the synthesized netlist in the
+same way, with a die margin of 2.16 um, so the proposed die is 195.696 by
+157.68 um. The outline is fixed at RTL freeze. At the proposed outline the
+two macro rows take 84 um of the height, which leaves a spine 69.4 um tall.
+Each row needs 16.72 + 2 x (2 x 16.72 + 16) = 115.6 um of the width, which
+leaves (191.4 - 115.6) / 4 = 18.9 um for each of its four gaps.
 
 Read cycle
 ~~~~~~~~~~
