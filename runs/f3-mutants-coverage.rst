@@ -114,3 +114,8 @@ The design and bench checks pass on commit cfa29a6::
 
 The project's bench script passes all twelve runs. Gate simulation and the
 layout checks were not run.
+
+After this record the collide fault was traced to the recall queue's park
+chain and fixed in commit efa0933. The whole sign-off run S3 then passed
+coverage (99.4% of lines, 98.6% of branches, no exclusion) and caught 25 of
+30 mutants over all modules, with a new draw of survivors.

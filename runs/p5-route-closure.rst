@@ -152,6 +152,14 @@ at 21.6 um, which takes fewer M7 tracks, it had none and the design routed
 without a marker (run R3). A macro halo of 2 um instead of 1 um failed
 detailed placement.
 
+The park-chain fix of commit efa0933 added about 1,000 cells, and global
+routing of that netlist (run R4) left single tracks over the reserve in 7
+gcells; a routability aim of 0.75 left 3 and a density of 0.56 left 9. The
+route stage now goes on past such overflow when the router judges the design
+routable (GRT-9041, "The design will route"), records the count, and still
+stops on any detailed-routing marker. R4 routed without a marker, and the
+target of no overflow before detailed routing stays open for this commit.
+
 The overflow count sits at the level of single tracks, and small changes
 elsewhere in the flow move it by a few gcells either way, so a later change
 may need the congestion looked at again.
