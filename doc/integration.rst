@@ -169,16 +169,17 @@ Hand-off views
    * - View
      - Contents
    * - GDS
-     - final layout with the macros merged
+     - final layout, with each macro as a black box of its LEF pins, since
+       the kit gives fakeram_256x64 no layout
    * - LEF
      - abstract with pins on M4 and M6 and supply pins on M9
    * - Liberty
-     - one view per corner (SS, FF, TT), each written in a session of its
-       own
+     - one view per corner (SS and FF), each written in a session of its
+       own from constraints without port drivers
    * - netlist
      - final Verilog netlist with scan inserted
    * - SPEF
-     - parasitics of the final layout
+     - parasitics of the final layout, one file per corner
    * - SDC
      - constraints of the func and shift modes
    * - pin order
@@ -188,7 +189,10 @@ Hand-off views
    * - latency histogram
      - from the sustained workload run
 
-None of these views has been built yet.
+``make handoff`` writes the first seven under ``build/handoff``, and
+``make signoff`` writes the macro IR figures and the latency histogram beside
+the sign-off report in ``build/signoff/full``. The views of run R4 (commit
+efa0933) were built this way; none is committed, since make rebuilds them.
 
 Estimates
 ---------
@@ -196,8 +200,8 @@ Estimates
 The macro has a typical view only, so every figure on a path through a macro
 is an estimate. This includes the macro access and setup at SS, the read
 stage margin, the macro clock's early arrival and the hold margins at the
-macro. The outline stays an estimate until the first synthesis replaces the
-6,000 um2 guess of standard-cell area, and the instance count, utilization and
-power stay estimates until the block is placed and signed off. The sustained
+macro, and the macro's share of power and IR drop. The outline is the one
+proposed for freeze in the specification's outline section, fixed only at
+RTL freeze. The sustained
 throughput of 1.80 lookups per cycle is derived from stated event rates, and
 the measured figure comes from the sustained workload run.
