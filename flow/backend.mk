@@ -22,9 +22,7 @@ INPUTS_5_3_eco := $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef flow/eco.tcl $(LO
 INPUTS_6_final := $(FLOW)/5_3_eco.odb flow/finish.tcl $(LOAD)
 INPUTS_6_gds := $(FLOW)/6_final.def flow/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
 INPUTS_6_picture := $(FLOW)/6_final.gds flow/picture.py
-INPUTS_handoff_slow := $(FLOW)/6_final.odb flow/views.tcl flow/settings.tcl $(SDC)
-INPUTS_handoff_fast := $(INPUTS_handoff_slow)
-.SECONDARY: $(FLOW)/handoff_slow.inputs $(FLOW)/handoff_fast.inputs
+.SECONDARY: $(FLOW)/handoff_SS.inputs $(FLOW)/handoff_FF.inputs
 
 # Clock trees
 cts: $(FLOW)/4_cts.odb
@@ -67,26 +65,65 @@ $(FLOW)/6_final.png: $(FLOW)/6_picture.inputs
 	$(PYTHON) flow/picture.py --gds $(FLOW)/6_final.gds --out $@
 
 # Hand-off views
-# Each corner's parasitics and timing model come from a session of their own,
-# and the constraints lose their port drivers first.
-handoff: $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN).gds \
+# Each corner's timing model comes from a session of its own, on the
+# parasitics that sign-off timed, and the constraints lose their port drivers
+# first. The constraints and parasitics are the sign-off run's own.
+# KEEP_FINAL=1 takes the final database and the sign-off run as they stand and
+# rebuilds none of the flow.
+VIEW_CORNERS := SS FF
+SIGNOFF_CORNERS := SS FF TT
+SIGNOFF_MODES := func shift
+FINAL_FILES := $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.gds
+FINAL_DEPS := $(if $(filter 1,$(KEEP_FINAL)),,$(FINAL_FILES))
+role_SS := slow
+role_FF := fast
+
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
+  $(VIEW_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \
+  $(SIGNOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef) \
+  $(foreach mode,$(SIGNOFF_MODES),$(SIGNOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_$(mode)_%.sdc)) \
   $(HANDOFF)/$(DESIGN)_pins.csv
+
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check
 
 $(FLOW)/views.sdc: $(SDC)
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(FLOW)/handoff_%.inputs $(FLOW)/views.sdc
-	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=$* SIGNOFF_ROLE=$* VIEW_SDC=$(FLOW)/views.sdc HANDOFF_DIR=$(HANDOFF) \
-	  $(call layout_step,flow/views.tcl,$(FLOW)/logs/handoff_$*.log)
-	$(PYTHON) scripts/check_log.py $(FLOW)/logs/handoff_$*.log
+$(FLOW)/handoff_%.inputs: $(FINAL_DEPS) FORCE
+	@$(PYTHON) scripts/stage_inputs.py $@ $(FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/$*.spef flow/views.tcl \
+	  flow/settings.tcl $(SDC) --word "$(if $(filter SS,$*),$(SLOW_LIBS),$(FAST_LIBS))"
 
-$(HANDOFF)/$(DESIGN).gds: $(FLOW)/6_final.gds
+$(HANDOFF)/$(DESIGN)_%.lib: $(FLOW)/handoff_%.inputs $(FLOW)/views.sdc
+	@mkdir -p $(HANDOFF) $(FLOW)/logs
+	VIEW_CORNER=$* SIGNOFF_ROLE=$(role_$*) VIEW_SDC=$(FLOW)/views.sdc VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
+	  HANDOFF_DIR=$(HANDOFF) $(call layout_step,flow/views.tcl,$(FLOW)/logs/handoff_$*.log)
+	$(PYTHON) scripts/check_log.py $(FLOW)/logs/handoff_$*.log
+	$(if $(filter SS,$*),$(PYTHON) scripts/abstract_supply.py $(HANDOFF)/$(DESIGN).lef --layer M9)
+
+# The slow session also writes the abstract and the netlists
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v: $(HANDOFF)/$(DESIGN)_SS.lib
+
+$(HANDOFF)/$(DESIGN).gds: $(FINAL_DEPS)
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW)/6_final.gds $@
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN)_pins.csv: $(FLOW)/6_final.def scripts/pin_order.py
+$(HANDOFF)/$(DESIGN)_func_%.sdc: $(SIGNOFF_OUT)/timing/func/%/effective.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_shift_%.sdc: $(SIGNOFF_OUT)/timing/shift/%/effective.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_pins.csv: $(FINAL_DEPS) scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --def $(FLOW)/6_final.def --plan $(FLOW)/pin_order.csv --out $@
+
+include flow/handoff_checks.mk
 
 # Full sign-off and the project's own scripts
 # The scripts run even when the sign-off run fails, so that every figure of

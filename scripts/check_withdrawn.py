@@ -30,6 +30,22 @@ def def_instances(path, name):
     return found
 
 
+def lef_macros(path, name):
+    pattern = re.compile(r"^\s*(MACRO|FOREIGN)\s+" + re.escape(name) + r"\b", re.MULTILINE)
+    return [match.group(1).lower() for match in pattern.finditer(path.read_text(errors="replace"))]
+
+
+def liberty_cells(path, name):
+    pattern = re.compile(r"^\s*cell\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\)", re.MULTILINE)
+    return ["cell" for _ in pattern.finditer(path.read_text(errors="replace"))]
+
+
+def text_mentions(path, name):
+    # SPEF and SDC carry no masters, so any mention of the name counts, also
+    # inside an instance name.
+    return ["mention" for _ in re.finditer(re.escape(name.encode()), path.read_bytes())]
+
+
 def gds_references(path, name):
     data = path.read_bytes()
     found = []
@@ -47,7 +63,7 @@ def gds_references(path, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fail on any instance of a withdrawn macro in netlists, DEF or GDS.")
+    parser = argparse.ArgumentParser(description="Fail on any instance of a withdrawn macro in netlists, DEF, GDS, LEF, Liberty, SPEF, SDC or CSV.")
     parser.add_argument("--name", default="fakeram_256x128")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
@@ -66,6 +82,12 @@ def main():
             found = def_instances(path, args.name)
         elif suffix == ".gds":
             found = gds_references(path, args.name)
+        elif suffix == ".lef":
+            found = lef_macros(path, args.name)
+        elif suffix == ".lib":
+            found = liberty_cells(path, args.name)
+        elif suffix in (".spef", ".sdc", ".csv"):
+            found = text_mentions(path, args.name)
         else:
             print(f"check_withdrawn: {path}: unknown kind of file")
             faults += 1

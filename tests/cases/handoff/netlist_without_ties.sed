@@ -1,0 +1,2 @@
+# Netlist without its tie cells
+/^ TIELOx1_ASAP7_75t_[LR] .*;$/d
