@@ -52,7 +52,7 @@ export SIGNOFF_MODE := func
 export SIGNOFF_ROLE := slow
 
 .PHONY: all views synth floorplan pins pdn scan-swap global-place scan-stitch place flow \
-  check-withdrawn check-withdrawn-bad check-log-bad count-cells count-cells-bad check-floorplan check-floorplan-placed check-floorplan-bad check-floorplan-hops-bad \
+  check-withdrawn check-withdrawn-bad check-log-bad count-cells count-cells-bad count-cells-estimate-bad check-floorplan check-floorplan-placed check-floorplan-bad check-floorplan-hops-bad \
   ci-flow ci-equivalence equivalence equivalence-rtl equivalence-layout ci-early ci-floorplan model bench signoff-design clean-flow timing-report FORCE
 
 all: place
@@ -134,7 +134,7 @@ $(FLOW)/3_3_detail_place.odb: $(FLOW)/3_3_detail_place.inputs
 	$(call layout_step,flow/3_3_detail_place.tcl,$(FLOW)/logs/3_3_detail_place.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/3_3_detail_place.log
 	$(PYTHON) scripts/check_withdrawn.py --name $(WITHDRAWN) $(FLOW)/3_3_detail_place.def $(FLOW)/3_3_detail_place.v
-	$(PYTHON) scripts/count_cells.py $(FLOW)/3_3_detail_place.def --lef $(CELL_LEFS) --out $(FLOW)/reports/cell_count.json
+	$(PYTHON) scripts/count_cells.py $(FLOW)/3_3_detail_place.def --lef $(CELL_LEFS) $(CELL_ESTIMATE) --out $(FLOW)/reports/cell_count.json
 
 flow: place
 
@@ -160,14 +160,24 @@ check-log-bad:
 	  echo "check-log-bad: constraints that match nothing passed"; exit 1; \
 	else echo "check-log-bad: the unmatched constraints failed as they must"; fi
 
+# Placed standard cells at the recall queue depth of 14, from the first routed
+# layout (61,954 after detailed placement), with the tolerance of the plan
+CELL_ESTIMATE := --estimate 62000 --tolerance 0.10
+
 # Two of four cells in SLVT, which the count must refuse
 count-cells-bad:
 	@if $(PYTHON) scripts/count_cells.py tests/cases/count_cells/slvt_heavy.def; then \
 	  echo "count-cells-bad: half the cells in SLVT passed"; exit 1; \
 	else echo "count-cells-bad: the SLVT-heavy placement failed as it must"; fi
 
+# The placement of run P4, before synthesis gated the clocks, 23% over the estimate
+count-cells-estimate-bad:
+	@if $(PYTHON) scripts/count_cells.py tests/cases/count_cells/p4_before_clock_gating.json $(CELL_ESTIMATE); then \
+	  echo "count-cells-estimate-bad: 76,149 cells passed"; exit 1; \
+	else echo "count-cells-estimate-bad: 76,149 cells failed as they must"; fi
+
 count-cells: $(FLOW)/3_3_detail_place.odb
-	$(PYTHON) scripts/count_cells.py $(FLOW)/3_3_detail_place.def --lef $(CELL_LEFS) --out $(FLOW)/reports/cell_count.json
+	$(PYTHON) scripts/count_cells.py $(FLOW)/3_3_detail_place.def --lef $(CELL_LEFS) $(CELL_ESTIMATE) --out $(FLOW)/reports/cell_count.json
 
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --plan $(FLOW)/floorplan.json --settings flow/settings.tcl \
   --chains $(FLOW)/reports/scan_chains.json --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
@@ -269,8 +279,33 @@ SIGNOFF_SCRIPTS += xcheck scan-shift
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 signoff: signoff-full
 
+# Tables of the documents
+# They are read from the final layout and the sign-off run as they stand, and
+# each names the run given here.
+DOC_RUN ?= S3, commit efa0933
+TABLES := doc/tables
+
+doc-tables:
+	@mkdir -p $(BUILD)/doc
+	$(PYTHON) scripts/pin_order.py --def $(FLOW)/6_final.def --plan $(FLOW)/pin_order.csv --out $(BUILD)/doc/pins.csv \
+	  --rst $(TABLES)/pin_order.rst --run "$(DOC_RUN)"
+	$(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --def $(FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) \
+	  --out $(BUILD)/doc/macro_ir.csv --rst $(TABLES)/macro_ir.rst --run "$(DOC_RUN)"
+	$(PYTHON) scripts/power_tables.py --report $(SIGNOFF_OUT)/report.json --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	  --config signoff/$(DESIGN).toml --run "$(DOC_RUN)" --power $(TABLES)/power.rst --bumps $(TABLES)/supply_bumps.rst
+	$(PYTHON) scripts/unit_cells.py --synth $(SYNTH)/$(DESIGN).v --final $(FLOW)/6_final.v --run "$(DOC_RUN)" \
+	  --out $(TABLES)/unit_cells.rst
+
+# A register that names no unit of the slice, which the count must refuse
+unit-cells-bad:
+	@mkdir -p $(BUILD)/doc
+	@if $(PYTHON) scripts/unit_cells.py --synth tests/cases/unit_cells/stray_register.v \
+	  --final tests/cases/unit_cells/stray_register.v --run "bad input" --out $(BUILD)/doc/bad_unit_cells.rst; then \
+	  echo "unit-cells-bad: a register outside every unit passed"; exit 1; \
+	else echo "unit-cells-bad: the register outside every unit failed as it must"; fi
+
 # Test command of the README
 ci:
 	scripts/ci.sh
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff ci
+.PHONY: doc-tables unit-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff ci

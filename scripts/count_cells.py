@@ -41,9 +41,11 @@ def read_components(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Count placed standard cells and their SLVT share.")
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", help="placed DEF, or the JSON of an earlier count")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files that name the macros")
     parser.add_argument("--max-slvt", type=float, default=0.32, help="largest SLVT share of the count")
+    parser.add_argument("--estimate", type=int, help="planned count of placed standard cells")
+    parser.add_argument("--tolerance", type=float, default=0.10, help="largest share by which the count may miss the estimate")
     parser.add_argument("--out", help="JSON of the figures")
     args = parser.parse_args()
 
@@ -53,7 +55,17 @@ def main():
     macros = 0
     unplaced = []
     unknown = []
-    for name, master, status in read_components(args.def_file):
+    if args.def_file.endswith(".json"):
+        # Recheck the figures of an earlier count
+        with open(args.def_file) as stream:
+            earlier = json.load(stream)
+        counts = {"L": earlier["lvt"], "R": earlier["rvt"], "SL": earlier["slvt"]}
+        macros, left_out = earlier["macros"], earlier["taps_fill_decap"]
+        print(f"count_cells: figures of an earlier count from {args.def_file}")
+        components = []
+    else:
+        components = read_components(args.def_file)
+    for name, master, status in components:
         if master in blocks or master.startswith("fakeram"):
             macros += 1
             continue
@@ -88,6 +100,11 @@ def main():
         faults.append(f"{len(unknown)} cells of no known threshold, such as {unknown[0]}")
     if share > args.max_slvt:
         faults.append(f"SLVT share {100 * share:.1f}% over {100 * args.max_slvt:.0f}%")
+    if args.estimate:
+        miss = total / args.estimate - 1
+        print(f"count_cells: {100 * miss:+.1f}% against the estimate of {args.estimate} (within {100 * args.tolerance:.0f}%)")
+        if abs(miss) > args.tolerance:
+            faults.append(f"{total} cells miss the estimate of {args.estimate} by {100 * miss:+.1f}%")
     for fault in faults:
         print(f"count_cells: {fault}")
     if faults:
