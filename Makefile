@@ -305,8 +305,22 @@ unit-cells-bad:
 	  echo "unit-cells-bad: a register outside every unit passed"; exit 1; \
 	else echo "unit-cells-bad: the register outside every unit failed as it must"; fi
 
+# A power total that its parts miss, and a report without the fast corner's
+# slack, which the table scripts must refuse
+doc-tables-bad:
+	@mkdir -p $(BUILD)/doc
+	@if $(PYTHON) scripts/power_tables.py --report tests/cases/doc_tables/report_wrong_total.json \
+	  --instances $(SIGNOFF_OUT)/power/instances.tsv --config signoff/$(DESIGN).toml --run "bad input" \
+	  --power $(BUILD)/doc/bad_power.rst --bumps $(BUILD)/doc/bad_bumps.rst; then \
+	  echo "doc-tables-bad: a total that its parts miss passed"; exit 1; \
+	else echo "doc-tables-bad: the total that its parts miss failed as it must"; fi
+	@if $(PYTHON) scripts/timing_table.py --report tests/cases/doc_tables/report_without_fast_slack.json \
+	  --run "bad input" --out $(BUILD)/doc/bad_timing.rst; then \
+	  echo "doc-tables-bad: a report without the fast corner's slack passed"; exit 1; \
+	else echo "doc-tables-bad: the report without the fast corner's slack failed as it must"; fi
+
 # Test command of the README
 ci:
 	scripts/ci.sh
 
-.PHONY: doc-tables unit-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff ci
+.PHONY: doc-tables doc-tables-bad unit-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff ci

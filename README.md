@@ -36,13 +36,13 @@ against a bar of 26. Every figure below is from run R4 (layout) and S3
 | SLVT share | at most 32% of instances | 14.7% | R4, efa0933 |
 | Static IR drop, 3 mW a macro | at most 2% per rail | 1.93% on VDD and 1.95% on VSS; at a macro's pins at most 1.69% (u_region.u_mirror0, VSS) | S3, efa0933 |
 | Starting utilization | 52% | 51.9% (60% after routing and fill) | R4, efa0933 |
-| Placed instances | about 50,000 | 61,954 standard cells at the recall queue depth of 14 | R4, efa0933 |
+| Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 61,954 standard cells after detailed placement; 69,205 in the final layout with the clock tree and hold buffers | R4, efa0933 |
 | Outline | 1.25:1, long west to east | core 191.376 by 153.36 um (1.25:1), die 195.696 by 157.68 um | R4, efa0933 |
 | Routing | M1 to M7, M8 and M9 power | no router marker; 7 single tracks over the router's reserve after global routing | R4, efa0933 |
 | DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S3, efa0933 |
 | Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S3, efa0933 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 17 of 20 | S3, efa0933 |
-| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF and GDS | R4, efa0933 |
+| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF, GDS and every hand-off view | R4, efa0933 |
 
 Runs are described in [runs/runs.rst](runs/runs.rst) with a record of each.
 
@@ -68,8 +68,10 @@ Closed:
 - The flow from synthesis to GDS: clock gates inserted by synthesis, scan
   swap and 17 chains stitched by location, floorplan, pins, power grid to
   M9, placement, clock trees, routing, the scripted ECO stage, fill, the GDS
-  merge and the hand-off views (GDS, LEF, Liberty for each corner, netlist,
-  SPEF, SDC and the pin order).
+  merge and the hand-off views (GDS, LEF, Liberty at SS and FF, the netlist
+  with and without taps and fill, sign-off's SPEF and SDC of both modes at
+  each corner, and the pin order), each read back by an open tool
+  (`make handoff`).
 - The project's own scripts on the final design: the scan shift through every
   chain of the final netlist, the four-state reset check, the clock report
   (macros lead the registers by at least 37.8 ps at FF; port registers within
@@ -86,7 +88,6 @@ Open (each also in [signoff/pending](signoff/pending) with its figure):
   routable, and detailed routing leaves no marker, but the target of no
   overflow before detailed routing is not met on this commit
   ([runs/p5-route-closure.rst](runs/p5-route-closure.rst)).
-- The placed instance count is about 24% over the planned 50,000.
 
 Known weaknesses, listed in [tb/README.rst](tb/README.rst): with registers
 started at random values the RTL assertions can fire at the first clock edge,
@@ -115,7 +116,9 @@ Other targets:
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, pins, power grid, scan, placement |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | back end, each stage saved as a database and DEF |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make handoff` | GDS, LEF, Liberty per corner, both netlists, SPEF and SDC, each read back; it needs a whole sign-off run, and `KEEP_FINAL=1` takes the final layout and that run as they stand |
+| `make handoff-bad` | the bad inputs that every read-back and the withdrawn-shape check must refuse |
+| `make doc-tables` | the generated tables of the documents, from the final layout and the sign-off run (`DOC_RUN` names the run) |
 | `make signoff` | the whole level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 20 minutes to GDS and 40 for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make model` | the two protocol models (about seven minutes, outside CI) |
 | `make bench` | the twelve testbench runs |
