@@ -34,7 +34,7 @@ write_timing_model -library_name $library $out/$library.lib
 # Mark the macro's figures as estimates
 # The library's own comment carries the note, because the model comes from a
 # timing run in which the macro arcs are derated typical ones.
-set derates [dict create SS "delays and checks x1.40" FF "early delays x0.75, checks x1.10"]
+set derates [dict create SS "late delays and checks x1.40, early delays x0.90" FF "late delays and checks x1.10, early delays x0.75"]
 set note "fakeram_256x64 has a typical view only (0.7 V, 25 C), derated at this corner by [dict get $derates $corner]. Figures on paths through the macros are estimates."
 set stream [open $out/$library.lib r]
 set text [read $stream]
