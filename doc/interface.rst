@@ -1102,7 +1102,8 @@ the conditions, "port" means the request port of X, bank and sector are
 those of X's address, and Y, Z and W are other requests.
 
 X is known to have issued by cycle c when r(X) <= c + 5, or when X is on time
-and t(X) + 1 <= c. X is on time (issued in cycle t(X) + 1) when:
+and t(X) + 2 <= c. X is on time (issued in cycle t(X) + 1, or in t(X) + 2
+after a forced write) when:
 
 1. Every request Y accepted on the same port before t(X) is known to have
    issued by t(X). Both host queues count as one port. For a host request, no
@@ -1145,5 +1146,8 @@ need a buffer entry of their own fill all four entries. It is never held in
 a cycle that follows such a cycle, because no pass entered and the buffer
 drains. Conditions 1 to 8 also rule out every other claim on the bank in
 the cycle after, so a forced write delays X by one cycle at most, which the
-bound's seventh cycle absorbs. The testbench therefore checks
-every uncontended request against 7, and reports how many it classified.
+bound's seventh cycle absorbs. The ports do not show whether an on-time
+request was held in this way, so a later request counts it as issued only
+from t + 2. Otherwise the requests behind a run of forced writes on one bank
+would each be taken as on time. The testbench checks every uncontended
+request against 7, and reports how many it classified.

@@ -32,8 +32,9 @@ module gsf_tb_latency;
     return port_log[at][position];
   endfunction
 
+  // Count an on-time request as issued from t + 2, because a forced write can hold it for one cycle
   function automatic bit known_issued(entry_t other, longint at);
-    return other.result <= at + 5 || (other.on_time && other.accepted + 1 <= at);
+    return other.result <= at + 5 || (other.on_time && other.accepted + 2 <= at);
   endfunction
 
   function automatic bit in_merge(longint at);
@@ -146,10 +147,10 @@ module gsf_tb_latency;
     foreach (waiting[position]) begin
       entry_t other;
       other = entries[waiting[position]];
-      if (other.port == request.port && !other.on_time) begin
+      if (other.port == request.port && !known_issued(other, request.accepted)) begin
         return 1;
       end
-      if (other.port != request.port && other.bank == request.bank && !other.on_time) begin
+      if (other.port != request.port && other.bank == request.bank && !known_issued(other, request.accepted)) begin
         return 2;
       end
       if (other.parked) begin
