@@ -66,6 +66,7 @@ module gsf_tb_hosts (
   int other_percent;
   int cold_percent;
   int stream_gap;
+  bit unshared_only;
 
   // Region streams and cold sectors of the sustained run
   int stream_host;
@@ -140,6 +141,7 @@ module gsf_tb_hosts (
     other_percent = 0;
     cold_percent = 0;
     stream_gap = 0;
+    unshared_only = 0;
     stream_host = 0;
     stream_count = 0;
     stream_next = 64;
@@ -292,6 +294,20 @@ module gsf_tb_hosts (
     return 0;
   endfunction
 
+  function automatic bit shared_elsewhere(int host, line_t addr);
+    for (int other = 0; other < 4; other++) begin
+      for (int line = 0; line < 4; line++) begin
+        line_t sibling;
+        sibling = sector_of(addr) | line_t'(line);
+        if (other != host && cache[other].exists(sibling) &&
+            (cache[other][sibling].state != LINE_I || cache[other][sibling].busy)) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic bit [15:0] free_tag();
     while (host_table.exists(next_tag)) begin
       next_tag++;
@@ -380,6 +396,12 @@ module gsf_tb_hosts (
     if (line_busy(host, addr) || sector_snooped(host, addr)) begin
       return 0;
     end
+
+    // Leave sectors that another host may hold, so that no read recalls them
+    if (unshared_only && shared_elsewhere(host, addr)) begin
+      return 0;
+    end
+
     line = '{default: 0};
     if (cache[host].exists(addr)) begin
       line = cache[host][addr];

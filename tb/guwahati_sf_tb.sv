@@ -2499,6 +2499,8 @@ module guwahati_sf_tb;
   endtask
 
   // Sustained workload at the rates of the specification's throughput budget
+  localparam int STRETCH_CYCLES = 4000;
+
   task automatic run_workload();
     longint start_cycle;
     int host_start;
@@ -2516,8 +2518,17 @@ module guwahati_sf_tb;
     bit [31:0] splits_start;
     bit [31:0] merges;
     bit [31:0] splits;
+    int stretch_start;
+    int stretch_snoops;
     real cycles;
     real rate;
+    int seed;
+
+    // Reseed the random traffic when the run names a seed
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+      $display("cycle %0d: seed %0d", cycle, seed);
+    end
 
     // Working sets, device lines and the answer delay
     for (int host = 0; host < 4; host++) begin
@@ -2600,6 +2611,26 @@ module guwahati_sf_tb;
     if (rate < 1.6) begin
       report_error($sformatf("sustained rate %0.3f lookups per cycle is below 1.6", rate));
     end
+
+    // Follow the measured window with recall-free traffic at about one lookup per cycle
+    $display("cycle %0d: recall-free stretch of %0d cycles", cycle, STRETCH_CYCLES);
+    u_hosts.other_percent = 0;
+    u_hosts.cold_percent = 0;
+    u_hosts.stream_gap = 0;
+    u_hosts.unshared_only = 1;
+    u_hosts.issue_percent = 10;
+    u_device.shared_percent = 0;
+    u_device.split_permille = 0;
+    u_device.issue_percent = 50;
+    stretch_start = finished.size();
+    stretch_snoops = snoops_seen;
+    offered_host = u_hosts.offered_cycles;
+    offered_device = u_device.offered_cycles;
+    idle_cycles(STRETCH_CYCLES);
+    $display("cycle %0d: stretch done, %0d results, %0d BISnps, offers on %0.1f%% (host) and %0.1f%% (device) of cycles",
+             cycle, finished.size() - stretch_start, snoops_seen - stretch_snoops,
+             100.0 * (u_hosts.offered_cycles - offered_host) / STRETCH_CYCLES,
+             100.0 * (u_device.offered_cycles - offered_device) / STRETCH_CYCLES);
     drain(20000);
     check_counters(1);
     u_latency.report(1);
