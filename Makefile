@@ -253,13 +253,21 @@ scan-shift-bad: $(SCAN_NETLIST)
 # Latency histogram of the sustained run
 SIGNOFF_SCRIPTS += latency-histogram
 latency-histogram:
-	$(PYTHON) scripts/latency_histogram.py --log "$(SIGNOFF_OUT)/bench/run.test=workload.log" --out $(SIGNOFF_OUT)/latency_histogram.csv
+	$(PYTHON) scripts/latency_histogram.py --log "$(SIGNOFF_OUT)/bench/run.test=workload.log" \
+	  --out $(SIGNOFF_OUT)/latency_histogram.csv --rst $(SIGNOFF_OUT)/latency_histogram.rst
 
-# An uncontended request over the bound, which the script must refuse
+# An uncontended request over the bound and too few uncontended requests, which the script must refuse
+LATENCY_BAD = over_bound:above few_uncontended:fewer
 latency-histogram-bad:
-	@if $(PYTHON) scripts/latency_histogram.py --log tests/cases/latency/workload_over_bound.log --out $(BUILD)/latency_bad.csv; then \
-	  echo "latency-histogram-bad: a request over the bound passed"; exit 1; \
-	else echo "latency-histogram-bad: the request over the bound failed as it must"; fi
+	@mkdir -p $(BUILD)
+	@for case in $(LATENCY_BAD); do \
+	  name=$${case%%:*}; reason=$${case##*:}; \
+	  if $(PYTHON) scripts/latency_histogram.py --log tests/cases/latency/workload_$$name.log \
+	      --out $(BUILD)/latency_bad.csv > $(BUILD)/latency_bad.out 2>&1; then \
+	    echo "latency-histogram-bad: $$name passed"; exit 1; \
+	  elif ! grep -q "FAIL: .* $$reason " $(BUILD)/latency_bad.out; then \
+	    cat $(BUILD)/latency_bad.out; echo "latency-histogram-bad: $$name failed for another reason"; exit 1; \
+	  else echo "latency-histogram-bad: $$name failed as it must"; fi; done
 
 # Own scripts beside the sign-off run
 SIGNOFF_SCRIPTS += xcheck scan-shift

@@ -187,7 +187,8 @@ Hand-off views
    * - macro IR figures
      - worst drop at each macro's supply pins
    * - latency histogram
-     - from the sustained workload run
+     - from the sustained workload run, as CSV and as a reStructuredText
+       list-table for these notes
 
 ``make handoff`` writes the first seven under ``build/handoff``, and
 ``make signoff`` writes the macro IR figures and the latency histogram beside
