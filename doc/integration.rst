@@ -194,6 +194,11 @@ Hand-off views
 ``make signoff`` writes the macro IR figures and the latency histogram beside
 the sign-off report in ``build/signoff/full``. The views of run R4 (commit
 efa0933) were built this way; none is committed, since make rebuilds them.
+You can also write the histogram table from any workload log with
+``scripts/latency_histogram.py --log LOG --rst FILE``, where ``--fold 16``
+puts all latencies of 16 cycles and more into one row. The script fails when
+an uncontended request took more than 7 cycles or fewer than 1,000 requests
+were uncontended.
 
 Estimates
 ---------
