@@ -220,3 +220,14 @@ in this folder.
      - 61,954
      - 51.9% start
      - Whole sign-off runs S2 and S3
+   * - W1
+     - efa0933 (testbench 4eb2b1f)
+     - workload run on seeds 1 to 8
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - Latency histogram and workload seeds
