@@ -1077,16 +1077,16 @@ The sustained run therefore consists of:
   is built with.
 
 ``FIGURE lookups_per_cycle`` is measured over a window of 10,000 cycles that
-starts 1,500 cycles after the traffic. The run then goes on for 4,000 cycles
+begins 1,500 cycles after the traffic. The run then goes on for 4,000 cycles
 of recall-free traffic before it drains. In this stretch no host reads a
 sector that another host may hold, opens a cold sector or streams a region,
 the device reaches only its own lines, and each port offers a request in
 about half of the cycles. The stretch gives the latency histogram its
 uncontended requests. Under full offer a port issues at most one pass a
 cycle, so every issue slot that it loses leaves a request waiting in its
-queue, and only about 2.5% of the requests in the window meet no contention.
-The recall-free stretch lies outside the window, so it leaves the measured
-rate and the event rates above unchanged.
+queue, and only about 2.5% of the requests meet no contention. The stretch
+lies outside the window, so it leaves the measured rate and the event rates
+above unchanged.
 
 Recall queue depth
 ~~~~~~~~~~~~~~~~~~

@@ -17,10 +17,10 @@ backlog stays while the port offers in every cycle. A request accepted behind
 it is contended by its own port. To see how many requests could be
 uncontended at all, an exploratory build of the testbench printed the
 intake's pop signals and bank holds. It is not committed, because the
-testbench does not reach inside the design. In the window of the default
+testbench does not reach inside the design. In the whole run on the default
 seed 542 host requests and 1 device request of 20,247 issued in the cycle
 after acceptance, and 505 of them had clean flags and a latency of 6. No
-rule at the ports can therefore reach 1,000 in the window. Recall-free
+rule at the ports can therefore reach 1,000 in that run. Recall-free
 traffic at full offer in half of every 1,000 cycles lowered the count to 419,
 because the host port then also keeps a backlog.
 
@@ -29,8 +29,9 @@ cycles of recall-free traffic, in which each port offers a request in about
 half of the cycles (41% to 45% on the host port, 49% to 51% on the device
 port). No host reads a sector that another host may hold, opens a cold sector
 or streams a region, and the device reaches only its own lines. The stretch
-saw 0 to 4 BISnps per seed, all from recalls started before it. The window
-of ``FIGURE lookups_per_cycle`` and the event rates are as before.
+saw 0 to 4 BISnps per seed. Whether these belong to recalls started before
+it, or to victims evicted in it, was not checked. The window of
+``FIGURE lookups_per_cycle`` and the event rates are as before.
 
 Rule fault
 ----------
