@@ -158,8 +158,15 @@ that each of its two bad inputs fails for its own reason.
 Not run
 -------
 
-Coverage, mutants and gate simulation were not run on the changed
-testbench. The soundness of the corrected rule was checked against the
+The mutation check ran on commit 03bca67 and is unchanged from S3::
+
+    OPEN  mutants      1 of 2 items passed, 1195 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+The survivors are the same eight. Survivor 31 (``u_bank1.blocked`` with
+``x_valid`` inverted) changes when bank 1 takes a forced write, and the
+recall-free stretch does not catch it either. Coverage and gate simulation
+were not run on the changed testbench. The soundness of the corrected rule was checked against the
 design's internal issue signals only in the exploratory build, on seeds 1 to
 8, and no directed test holds a request behind a run of forced writes. The
 histogram still shows the bound on light traffic only: under full offer the
