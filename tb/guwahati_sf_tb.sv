@@ -1797,6 +1797,151 @@ module guwahati_sf_tb;
     learn_epoch();
   endtask
 
+  // A parked request whose replay finds a parity error. The head of the chain is a DRD whose own recall is held
+  // at the BISnp port, and its replay writes the set, which stores way 0 with bad parity. The first request behind
+  // it then finds the error, in its own sector (variant 0) or in the other sector of way 0 (variant 1). Every
+  // request behind it must keep its place, and a device write sent around the parity recall goes last.
+  task automatic parity_in_park_chain(int variant, int offset);
+    request_t head;
+    request_t request;
+    request_t chain[5];
+    request_t late;
+    int head_id;
+    int ids[5];
+    int late_id;
+    int late_read_id;
+    request_t late_read;
+    int mark;
+    bit [7:0] set;
+    line_t own;
+    line_t other;
+    line_t bad;
+    bit [31:0] count_before;
+    string what;
+
+    what = $sformatf("parity in a park chain, variant %0d offset %0d", variant, offset);
+    set = 8'h70 + 8'(offset / 4 + variant);
+    own = test_line(2, set, 17'h00360, 0);
+    other = test_line(2, set, 17'h00361, 0);
+    read_register(REG_UE_COUNT, count_before);
+
+    // Put the chain's sector in way 0, or another sector there first
+    if (variant == 1) begin
+      host_step(0, u_hosts.OP_RD_S, other, request);
+      expect_flags(request, GRANT_S, 0, 0, 0, {what, ": sector in way 0"});
+    end
+    host_step(1, u_hosts.OP_RD_E, own, request);
+    expect_flags(request, GRANT_E, 0, 0, 0, {what, ": owner's read"});
+    quiet(2000);
+    bad = variant == 0 ? sector_of(own) : sector_of(other);
+
+    // Hold the recall's BISnp and park requests of both ports behind it
+    u_hosts.hold_bisnp = 1;
+    u_hosts.snoop_delay_min = 30;
+    u_hosts.snoop_delay_max = 30;
+    mark = snoop_next;
+    head_id = u_device.post(DRD[1:0], own);
+    wait_accepted({what, ": head"});
+    idle_cycles(4);
+    ids[0] = u_hosts.post(2, u_hosts.OP_RD_S, own | 1);
+    idle_cycles(2);
+    ids[1] = u_device.post(DWR[1:0], own | 2);
+    idle_cycles(2);
+    ids[2] = u_hosts.post(3, u_hosts.OP_RD_S, own | 3);
+    idle_cycles(2);
+    ids[3] = u_device.post(DRD[1:0], own | 1);
+    idle_cycles(2);
+    ids[4] = u_hosts.post(0, u_hosts.OP_RD_E, own | 2);
+    wait_accepted({what, ": chain"});
+    idle_cycles(20);
+
+    // Arm the injection, so the head's replay writes way 0 with bad parity
+    write_register(REG_CONTROL, 32'h0000_002F);
+    $display("cycle %0d: %s, chain parked and injection armed", cycle, what);
+    u_hosts.hold_bisnp = 0;
+    wait_snoop(mark, 1, BISNP_DATA, own, what);
+
+    // Send a device write and a read by the owner once the error is found, around the BIRsps of the parity recall
+    wait_host(ids[0], chain[0]);
+    idle_cycles(offset);
+    late_id = u_device.post(DWR[1:0], own | 3);
+    late_read_id = u_hosts.post(1, u_hosts.OP_RD_NC, own | 2);
+
+    wait_device(head_id, head);
+    wait_device(ids[1], chain[1]);
+    wait_host(ids[2], chain[2]);
+    wait_device(ids[3], chain[3]);
+    wait_host(ids[4], chain[4]);
+    wait_device(late_id, late);
+    wait_host(late_read_id, late_read);
+    quiet(4000);
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+
+    // The head is served, and the first replay behind it finds the error and recalls the bad sector
+    expect_flags(head, GRANT_NONE, 1, 1, 0, {what, ": head DRD"});
+    if (head.result[91]) begin
+      report_error($sformatf("%s: head DRD reports the error that its own write stored", what));
+    end
+    if (!chain[0].result[91] || chain[0].result[89:88] != GRANT_NONE || chain[0].result[95] || !chain[0].result[94]) begin
+      report_error($sformatf("%s: %s flags %b, expected a parked result with the uncorrectable error", what,
+                             request_text(chain[0]), chain[0].result[95:88]));
+    end
+    for (int host = 0; host < 4; host++) begin
+      if (count_snoops(mark, host, BISNP_INV_BLK, bad) != 1) begin
+        report_error($sformatf("%s: %0d BISNP_INV_BLK of sector %h to host %0d after the error, expected 1", what,
+                               count_snoops(mark, host, BISNP_INV_BLK, bad), bad, host));
+      end
+    end
+    for (int index = 1; index < 5; index++) begin
+      if (chain[index].result[91]) begin
+        report_error($sformatf("%s: %s also reports the error, which was dropped", what,
+                               request_text(chain[index])));
+      end
+    end
+    if (variant == 0) begin
+
+      // The parity recall snoops every host, so host requests behind it retry and device requests wait
+      expect_flags(chain[1], GRANT_NONE, chain[1].result[93], 1, 0, {what, ": DWR behind the parity recall"});
+      expect_flags(chain[2], GRANT_NONE, 0, chain[2].result[94], 1, {what, ": host 3 read behind the parity recall"});
+      expect_flags(chain[3], GRANT_NONE, chain[3].result[93], 1, 0, {what, ": DRD behind the parity recall"});
+      expect_flags(chain[4], GRANT_NONE, 0, chain[4].result[94], 1, {what, ": host 0 read behind the parity recall"});
+    end else begin
+
+      // The chain's own sector is untouched and is served in order
+      expect_flags(chain[1], GRANT_NONE, chain[1].result[93], 1, 0, {what, ": DWR behind the error"});
+      expect_flags(chain[2], GRANT_S, chain[2].result[93], 1, 0, {what, ": host 3 read behind the error"});
+      expect_flags(chain[3], GRANT_NONE, chain[3].result[93], 1, 0, {what, ": DRD behind the error"});
+      expect_flags(chain[4], GRANT_E, 1, 1, 0, {what, ": host 0 RD_E behind the error"});
+    end
+
+    // Device results of the sector leave in acceptance order
+    if (!(head.result_cycle < chain[1].result_cycle && chain[1].result_cycle < chain[3].result_cycle &&
+          chain[3].result_cycle < late.result_cycle)) begin
+      report_error($sformatf("%s: device results at %0d, %0d, %0d and %0d, expected in acceptance order", what,
+                             head.result_cycle, chain[1].result_cycle, chain[3].result_cycle, late.result_cycle));
+    end
+    if (chain[0].result_cycle <= head.result_cycle || chain[1].result_cycle <= chain[0].result_cycle) begin
+      report_error($sformatf("%s: %s left at %0d, outside the head at %0d and the DWR at %0d", what,
+                             request_text(chain[0]), chain[0].result_cycle, head.result_cycle,
+                             chain[1].result_cycle));
+    end
+    expect_register(REG_UE_COUNT, 32'hFFFF_FFFF, count_before + 1, {what, ": UE_COUNT"});
+
+    // The bad way was dropped, so its sector allocates again without a recall
+    write_register(REG_CONTROL, 32'h0000_000F);
+    release_all(0);
+    release_all(1);
+    release_all(3);
+    quiet(2000);
+    mark = snoop_next;
+    host_step(1, u_hosts.OP_RD_S, bad | 1, request);
+    expect_flags(request, GRANT_S, 0, 0, 0, {what, ": read of the dropped sector"});
+    expect_no_snoop(mark, {what, ": read of the dropped sector"});
+    release_all(1);
+    quiet(2000);
+  endtask
+
   task automatic run_parity();
     request_t request;
     int mark;
@@ -1978,6 +2123,12 @@ module guwahati_sf_tb;
         report_error($sformatf("one write of inject_parity under traffic left %0d bad sets", found));
       end
       expect_register(REG_UE_COUNT, 32'hFFFF_FFFF, count_before + 1, "UE_COUNT after one injection under traffic");
+    end
+
+    // Parity errors found by the replay of a parked request
+    for (int offset = 0; offset < 6; offset++) begin
+      parity_in_park_chain(0, 8 * offset);
+      parity_in_park_chain(1, 8 * offset);
     end
 
     // A core reset clears the count and the log
