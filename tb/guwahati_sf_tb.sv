@@ -863,6 +863,37 @@ module guwahati_sf_tb;
     end
     quiet(8000);
 
+    // Allocations in twelve sets of one bank fill its write buffer, and each must still be recorded
+    $display("cycle %0d: write buffer streams", cycle);
+    for (int bank = 0; bank < 4; bank++) begin
+      quiet(2000);
+      ids.delete();
+      @(posedge clk);
+      for (int index = 0; index < 12; index++) begin
+        ids.push_back(u_hosts.post(0, u_hosts.OP_RD_E, test_line(bank, 8'h40 + index, 17'h00070, index % 4)));
+      end
+      accepted.delete();
+      for (int index = 0; index < 12; index++) begin
+        wait_host(ids[index], request);
+        accepted.push_back(request.result_cycle);
+        expect_flags(request, GRANT_E, 0, 0, 0, $sformatf("write buffer stream in bank %0d", bank));
+        if (index > 0 && request.result_cycle > accepted[index - 1] + 2) begin
+          report_error($sformatf("write buffer stream in bank %0d: result %0d at %0d, %0d after the one before", bank,
+                                 index, request.result_cycle, request.result_cycle - accepted[index - 1]));
+        end
+      end
+      quiet(2000);
+      ids.delete();
+      for (int index = 0; index < 12; index++) begin
+        ids.push_back(u_device.post(DWR[1:0], test_line(bank, 8'h40 + index, 17'h00070, index % 4)));
+      end
+      foreach (ids[index]) begin
+        wait_device(ids[index], request);
+        expect_flags(request, GRANT_NONE, 1, 1, 0, $sformatf("DWR after the write buffer stream in bank %0d", bank));
+      end
+    end
+    quiet(2000);
+
     // All hosts share one sector, then one takes it exclusive
     for (int host = 0; host < 4; host++) begin
       for (int line = 0; line < 4; line++) begin
@@ -1285,6 +1316,60 @@ module guwahati_sf_tb;
     u_hosts.snoop_delay_max = 20;
   endtask
 
+  // A device read parked behind a chain of host requests of a given length, whose head waits for a BISnp held at
+  // the port. Nothing in the chain can replay, so probes on both ports must see the uncontended latency.
+  task automatic device_behind_host_chain(int length);
+    request_t request;
+    int head_id;
+    int host_ids[$];
+    int device_id;
+    int hosts[5] = '{3, 0, 3, 0, 3};
+    int lines[5] = '{1, 2, 3, 3, 2};
+    line_t line;
+    string what;
+
+    what = $sformatf("device read behind %0d host requests", length);
+    line = test_line(3, 8'hE0 + 8'(length), 17'h00740, 0);
+    host_step(1, u_hosts.OP_RD_E, line, request);
+    quiet(2000);
+    u_hosts.hold_bisnp = 1;
+    head_id = u_hosts.post(2, u_hosts.OP_RD_S, line);
+    wait_accepted({what, ": head"});
+    idle_cycles(4);
+    for (int index = 0; index < length - 1; index++) begin
+      host_ids.push_back(u_hosts.post(hosts[index], u_hosts.OP_RD_S, line | line_t'(lines[index])));
+      wait_accepted({what, ": chain"});
+      idle_cycles(2);
+    end
+    device_id = u_device.post(DRD[1:0], line | 1);
+    wait_accepted({what, ": device read"});
+    idle_cycles(12);
+    probe_latency(1, 24, 3, 4'b0111, 17'h00741 + 2 * length, {what, ", device probes"});
+    probe_latency(0, 12, 4, 4'b0111, 17'h00742 + 2 * length, {what, ", host probes"});
+
+    // Let the chain go, in order
+    u_hosts.hold_bisnp = 0;
+    wait_host(head_id, request);
+    expect_flags(request, GRANT_S, 1, 1, 0, {what, ": head"});
+    foreach (host_ids[index]) begin
+      wait_host(host_ids[index], request);
+      expect_flags(request, GRANT_S, 0, 1, 0, {what, ": parked host read"});
+    end
+    wait_device(device_id, request);
+    expect_flags(request, GRANT_NONE, 0, 1, 0, {what, ": device read"});
+    foreach (host_ids[index]) begin
+      if (script_requests[0][host_ids[index]].result_cycle >= request.result_cycle) begin
+        report_error($sformatf("%s: device read left at %0d, before a host request parked ahead of it", what,
+                               request.result_cycle));
+      end
+    end
+    quiet(2000);
+    for (int host = 0; host < 4; host++) begin
+      release_all(host);
+    end
+    quiet(2000);
+  endtask
+
   task automatic run_recall();
     request_t request;
     request_t read_request;
@@ -1414,6 +1499,10 @@ module guwahati_sf_tb;
     host_stream_across_replay();
     $display("cycle %0d: entries behind a slow recall", cycle);
     entries_behind_slow_recall();
+    $display("cycle %0d: device reads behind chains of host requests", cycle);
+    for (int length = 1; length <= 5; length++) begin
+      device_behind_host_chain(length);
+    end
 
     // Random traffic with BISnp back-pressure, late and stale BIRsps
     $display("cycle %0d: random traffic with late and stale BIRsps", cycle);
