@@ -24,8 +24,13 @@ if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZEROD
   exit 1
 fi
 
-# Run each test, or those named on the command line
+# Run each test, or those named on the command line, with the simulator's seed from BENCH_SEED if set
 runs=(basic serial collide recall region backpressure reset_core reset_ring reset_both ring parity workload)
+seed_args=()
+if [ -n "${BENCH_SEED:-}" ]; then
+  seed_args=("+verilator+seed+$BENCH_SEED")
+  echo "seed $BENCH_SEED"
+fi
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -35,7 +40,7 @@ total_start=$EPOCHREALTIME
 for run in "${runs[@]}"; do
   start=$EPOCHREALTIME
   status=0
-  "$out/obj/Vguwahati_sf_tb" "+test=$run" "+period_ns=1.111" > "$out/$run.log" 2>&1 || status=$?
+  "$out/obj/Vguwahati_sf_tb" "${seed_args[@]}" "+test=$run" "+period_ns=1.111" > "$out/$run.log" 2>&1 || status=$?
   seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.2f", b - a }')
   last=$(grep -v '^- ' "$out/$run.log" | tail -n 1)
   grep '^FIGURE' "$out/$run.log" || true
