@@ -1370,6 +1370,90 @@ module guwahati_sf_tb;
     quiet(2000);
   endtask
 
+  // Two device reads parked in a chain keep their order while bursts of new requests meet the replays of recalls
+  // in other sectors. The device read in front parks again behind the host's own recall, so the one behind it
+  // must wait for it rather than for that recall.
+  task automatic order_behind_bursts();
+    request_t request;
+    request_t front;
+    request_t behind;
+    int head_id;
+    int host_id;
+    int front_id;
+    int behind_id;
+    int mark;
+    int ids[$];
+    line_t line;
+    line_t side;
+
+    line = test_line(3, 8'hEC, 17'h00750, 0);
+    host_step(1, u_hosts.OP_RD_E, line, request);
+    for (int index = 0; index < 12; index++) begin
+      host_step(3, u_hosts.OP_RD_E, test_line(index % 4, 8'hEC + 8'(index), 17'h00751, 0), request);
+    end
+    quiet(2000);
+
+    // Host 1 answers late, and a host read and two device reads park behind the device read of its line
+    u_hosts.slow_host = 1;
+    u_hosts.slow_delay = 1100;
+    u_hosts.snoop_delay_min = 30;
+    u_hosts.snoop_delay_max = 30;
+    mark = snoop_next;
+    head_id = u_device.post(DRD[1:0], line);
+    wait_snoop(mark, 1, BISNP_DATA, line, "chain behind bursts");
+    host_id = u_hosts.post(2, u_hosts.OP_RD_E, line | 1);
+    wait_accepted("chain behind bursts");
+    idle_cycles(2);
+    front_id = u_device.post(DRD[1:0], line | 2);
+    idle_cycles(2);
+    behind_id = u_device.post(DRD[1:0], line | 3);
+    wait_accepted("chain behind bursts");
+    idle_cycles(10);
+
+    // Recall a line of another sector in each bank, and send a burst to that sector around the replay of its recall
+    for (int index = 0; index < 12; index++) begin
+      side = test_line(index % 4, 8'hEC + 8'(index), 17'h00751, 0);
+      mark = snoop_next;
+      ids.delete();
+      ids.push_back(u_device.post(DWR[1:0], side));
+      wait_snoop(mark, 3, BISNP_INV, side, "burst around a recall's replay");
+      idle_cycles(29 + 2 * (index / 4));
+      ids.push_back(u_hosts.post(0, u_hosts.OP_RD_S, side | 1));
+      ids.push_back(u_hosts.post(2, u_hosts.OP_RD_S, side | 2));
+      ids.push_back(u_hosts.post(0, u_hosts.OP_RD_S, side | 3));
+      ids.push_back(u_device.post(DRD[1:0], side | 1));
+      wait_device(ids[0], request);
+      expect_flags(request, GRANT_NONE, 1, 1, 0, "DWR before a burst");
+      wait_host(ids[1], request);
+      wait_host(ids[2], request);
+      wait_host(ids[3], request);
+      wait_device(ids[4], request);
+      idle_cycles(10);
+    end
+
+    // The chain finishes in order
+    wait_device(head_id, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 0, "chain behind bursts, head");
+    wait_host(host_id, request);
+    expect_flags(request, GRANT_E, 1, 1, 0, "chain behind bursts, host RD_E");
+    wait_device(front_id, front);
+    wait_device(behind_id, behind);
+    expect_flags(front, GRANT_NONE, front.result[93], 1, 0, "chain behind bursts, front device read");
+    expect_flags(behind, GRANT_NONE, behind.result[93], 1, 0, "chain behind bursts, device read behind");
+    if (behind.result_cycle <= front.result_cycle) begin
+      report_error($sformatf("chain behind bursts: device read accepted at %0d left at %0d, before the one accepted at %0d (%0d)",
+                             behind.accept_cycle, behind.result_cycle, front.accept_cycle, front.result_cycle));
+    end
+    u_hosts.slow_host = -1;
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+    quiet(4000);
+    for (int host = 0; host < 4; host++) begin
+      release_all(host);
+    end
+    quiet(2000);
+  endtask
+
   task automatic run_recall();
     request_t request;
     request_t read_request;
@@ -1503,6 +1587,8 @@ module guwahati_sf_tb;
     for (int length = 1; length <= 5; length++) begin
       device_behind_host_chain(length);
     end
+    $display("cycle %0d: chain order behind bursts of new requests", cycle);
+    order_behind_bursts();
 
     // Random traffic with BISnp back-pressure, late and stale BIRsps
     $display("cycle %0d: random traffic with late and stale BIRsps", cycle);
