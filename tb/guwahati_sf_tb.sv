@@ -863,6 +863,37 @@ module guwahati_sf_tb;
     end
     quiet(8000);
 
+    // Allocations in twelve sets of one bank fill its write buffer, and each must still be recorded
+    $display("cycle %0d: write buffer streams", cycle);
+    for (int bank = 0; bank < 4; bank++) begin
+      quiet(2000);
+      ids.delete();
+      @(posedge clk);
+      for (int index = 0; index < 12; index++) begin
+        ids.push_back(u_hosts.post(0, u_hosts.OP_RD_E, test_line(bank, 8'h40 + index, 17'h00070, index % 4)));
+      end
+      accepted.delete();
+      for (int index = 0; index < 12; index++) begin
+        wait_host(ids[index], request);
+        accepted.push_back(request.result_cycle);
+        expect_flags(request, GRANT_E, 0, 0, 0, $sformatf("write buffer stream in bank %0d", bank));
+        if (index > 0 && request.result_cycle > accepted[index - 1] + 2) begin
+          report_error($sformatf("write buffer stream in bank %0d: result %0d at %0d, %0d after the one before", bank,
+                                 index, request.result_cycle, request.result_cycle - accepted[index - 1]));
+        end
+      end
+      quiet(2000);
+      ids.delete();
+      for (int index = 0; index < 12; index++) begin
+        ids.push_back(u_device.post(DWR[1:0], test_line(bank, 8'h40 + index, 17'h00070, index % 4)));
+      end
+      foreach (ids[index]) begin
+        wait_device(ids[index], request);
+        expect_flags(request, GRANT_NONE, 1, 1, 0, $sformatf("DWR after the write buffer stream in bank %0d", bank));
+      end
+    end
+    quiet(2000);
+
     // All hosts share one sector, then one takes it exclusive
     for (int host = 0; host < 4; host++) begin
       for (int line = 0; line < 4; line++) begin
@@ -1285,6 +1316,144 @@ module guwahati_sf_tb;
     u_hosts.snoop_delay_max = 20;
   endtask
 
+  // A device read parked behind a chain of host requests of a given length, whose head waits for a BISnp held at
+  // the port. Nothing in the chain can replay, so probes on both ports must see the uncontended latency.
+  task automatic device_behind_host_chain(int length);
+    request_t request;
+    int head_id;
+    int host_ids[$];
+    int device_id;
+    int hosts[5] = '{3, 0, 3, 0, 3};
+    int lines[5] = '{1, 2, 3, 3, 2};
+    line_t line;
+    string what;
+
+    what = $sformatf("device read behind %0d host requests", length);
+    line = test_line(3, 8'hE0 + 8'(length), 17'h00740, 0);
+    host_step(1, u_hosts.OP_RD_E, line, request);
+    quiet(2000);
+    u_hosts.hold_bisnp = 1;
+    head_id = u_hosts.post(2, u_hosts.OP_RD_S, line);
+    wait_accepted({what, ": head"});
+    idle_cycles(4);
+    for (int index = 0; index < length - 1; index++) begin
+      host_ids.push_back(u_hosts.post(hosts[index], u_hosts.OP_RD_S, line | line_t'(lines[index])));
+      wait_accepted({what, ": chain"});
+      idle_cycles(2);
+    end
+    device_id = u_device.post(DRD[1:0], line | 1);
+    wait_accepted({what, ": device read"});
+    idle_cycles(12);
+    probe_latency(1, 24, 3, 4'b0111, 17'h00741 + 2 * length, {what, ", device probes"});
+    probe_latency(0, 12, 4, 4'b0111, 17'h00742 + 2 * length, {what, ", host probes"});
+
+    // Let the chain go, in order
+    u_hosts.hold_bisnp = 0;
+    wait_host(head_id, request);
+    expect_flags(request, GRANT_S, 1, 1, 0, {what, ": head"});
+    foreach (host_ids[index]) begin
+      wait_host(host_ids[index], request);
+      expect_flags(request, GRANT_S, 0, 1, 0, {what, ": parked host read"});
+    end
+    wait_device(device_id, request);
+    expect_flags(request, GRANT_NONE, 0, 1, 0, {what, ": device read"});
+    foreach (host_ids[index]) begin
+      if (script_requests[0][host_ids[index]].result_cycle >= request.result_cycle) begin
+        report_error($sformatf("%s: device read left at %0d, before a host request parked ahead of it", what,
+                               request.result_cycle));
+      end
+    end
+    quiet(2000);
+    for (int host = 0; host < 4; host++) begin
+      release_all(host);
+    end
+    quiet(2000);
+  endtask
+
+  // Two device reads parked in a chain keep their order while bursts of new requests meet the replays of recalls
+  // in other sectors. The device read in front parks again behind the host's own recall, so the one behind it
+  // must wait for it rather than for that recall.
+  task automatic order_behind_bursts();
+    request_t request;
+    request_t front;
+    request_t behind;
+    int head_id;
+    int host_id;
+    int front_id;
+    int behind_id;
+    int mark;
+    int ids[$];
+    line_t line;
+    line_t side;
+
+    line = test_line(3, 8'hEC, 17'h00750, 0);
+    host_step(1, u_hosts.OP_RD_E, line, request);
+    for (int index = 0; index < 12; index++) begin
+      host_step(3, u_hosts.OP_RD_E, test_line(index % 4, 8'hEC + 8'(index), 17'h00751, 0), request);
+    end
+    quiet(2000);
+
+    // Host 1 answers late, and a host read and two device reads park behind the device read of its line
+    u_hosts.slow_host = 1;
+    u_hosts.slow_delay = 1100;
+    u_hosts.snoop_delay_min = 30;
+    u_hosts.snoop_delay_max = 30;
+    mark = snoop_next;
+    head_id = u_device.post(DRD[1:0], line);
+    wait_snoop(mark, 1, BISNP_DATA, line, "chain behind bursts");
+    host_id = u_hosts.post(2, u_hosts.OP_RD_E, line | 1);
+    wait_accepted("chain behind bursts");
+    idle_cycles(2);
+    front_id = u_device.post(DRD[1:0], line | 2);
+    idle_cycles(2);
+    behind_id = u_device.post(DRD[1:0], line | 3);
+    wait_accepted("chain behind bursts");
+    idle_cycles(10);
+
+    // Recall a line of another sector in each bank, and send a burst to that sector around the replay of its recall
+    for (int index = 0; index < 12; index++) begin
+      side = test_line(index % 4, 8'hEC + 8'(index), 17'h00751, 0);
+      mark = snoop_next;
+      ids.delete();
+      ids.push_back(u_device.post(DWR[1:0], side));
+      wait_snoop(mark, 3, BISNP_INV, side, "burst around a recall's replay");
+      idle_cycles(29 + 2 * (index / 4));
+      ids.push_back(u_hosts.post(0, u_hosts.OP_RD_S, side | 1));
+      ids.push_back(u_hosts.post(2, u_hosts.OP_RD_S, side | 2));
+      ids.push_back(u_hosts.post(0, u_hosts.OP_RD_S, side | 3));
+      ids.push_back(u_device.post(DRD[1:0], side | 1));
+      wait_device(ids[0], request);
+      expect_flags(request, GRANT_NONE, 1, 1, 0, "DWR before a burst");
+      wait_host(ids[1], request);
+      wait_host(ids[2], request);
+      wait_host(ids[3], request);
+      wait_device(ids[4], request);
+      idle_cycles(10);
+    end
+
+    // The chain finishes in order
+    wait_device(head_id, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 0, "chain behind bursts, head");
+    wait_host(host_id, request);
+    expect_flags(request, GRANT_E, 1, 1, 0, "chain behind bursts, host RD_E");
+    wait_device(front_id, front);
+    wait_device(behind_id, behind);
+    expect_flags(front, GRANT_NONE, front.result[93], 1, 0, "chain behind bursts, front device read");
+    expect_flags(behind, GRANT_NONE, behind.result[93], 1, 0, "chain behind bursts, device read behind");
+    if (behind.result_cycle <= front.result_cycle) begin
+      report_error($sformatf("chain behind bursts: device read accepted at %0d left at %0d, before the one accepted at %0d (%0d)",
+                             behind.accept_cycle, behind.result_cycle, front.accept_cycle, front.result_cycle));
+    end
+    u_hosts.slow_host = -1;
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+    quiet(4000);
+    for (int host = 0; host < 4; host++) begin
+      release_all(host);
+    end
+    quiet(2000);
+  endtask
+
   task automatic run_recall();
     request_t request;
     request_t read_request;
@@ -1414,6 +1583,12 @@ module guwahati_sf_tb;
     host_stream_across_replay();
     $display("cycle %0d: entries behind a slow recall", cycle);
     entries_behind_slow_recall();
+    $display("cycle %0d: device reads behind chains of host requests", cycle);
+    for (int length = 1; length <= 5; length++) begin
+      device_behind_host_chain(length);
+    end
+    $display("cycle %0d: chain order behind bursts of new requests", cycle);
+    order_behind_bursts();
 
     // Random traffic with BISnp back-pressure, late and stale BIRsps
     $display("cycle %0d: random traffic with late and stale BIRsps", cycle);
@@ -1797,6 +1972,151 @@ module guwahati_sf_tb;
     learn_epoch();
   endtask
 
+  // A parked request whose replay finds a parity error. The head of the chain is a DRD whose own recall is held
+  // at the BISnp port, and its replay writes the set, which stores way 0 with bad parity. The first request behind
+  // it then finds the error, in its own sector (variant 0) or in the other sector of way 0 (variant 1). Every
+  // request behind it must keep its place, and a device write sent around the parity recall goes last.
+  task automatic parity_in_park_chain(int variant, int offset);
+    request_t head;
+    request_t request;
+    request_t chain[5];
+    request_t late;
+    int head_id;
+    int ids[5];
+    int late_id;
+    int late_read_id;
+    request_t late_read;
+    int mark;
+    bit [7:0] set;
+    line_t own;
+    line_t other;
+    line_t bad;
+    bit [31:0] count_before;
+    string what;
+
+    what = $sformatf("parity in a park chain, variant %0d offset %0d", variant, offset);
+    set = 8'h70 + 8'(offset / 4 + variant);
+    own = test_line(2, set, 17'h00360, 0);
+    other = test_line(2, set, 17'h00361, 0);
+    read_register(REG_UE_COUNT, count_before);
+
+    // Put the chain's sector in way 0, or another sector there first
+    if (variant == 1) begin
+      host_step(0, u_hosts.OP_RD_S, other, request);
+      expect_flags(request, GRANT_S, 0, 0, 0, {what, ": sector in way 0"});
+    end
+    host_step(1, u_hosts.OP_RD_E, own, request);
+    expect_flags(request, GRANT_E, 0, 0, 0, {what, ": owner's read"});
+    quiet(2000);
+    bad = variant == 0 ? sector_of(own) : sector_of(other);
+
+    // Hold the recall's BISnp and park requests of both ports behind it
+    u_hosts.hold_bisnp = 1;
+    u_hosts.snoop_delay_min = 30;
+    u_hosts.snoop_delay_max = 30;
+    mark = snoop_next;
+    head_id = u_device.post(DRD[1:0], own);
+    wait_accepted({what, ": head"});
+    idle_cycles(4);
+    ids[0] = u_hosts.post(2, u_hosts.OP_RD_S, own | 1);
+    idle_cycles(2);
+    ids[1] = u_device.post(DWR[1:0], own | 2);
+    idle_cycles(2);
+    ids[2] = u_hosts.post(3, u_hosts.OP_RD_S, own | 3);
+    idle_cycles(2);
+    ids[3] = u_device.post(DRD[1:0], own | 1);
+    idle_cycles(2);
+    ids[4] = u_hosts.post(0, u_hosts.OP_RD_E, own | 2);
+    wait_accepted({what, ": chain"});
+    idle_cycles(20);
+
+    // Arm the injection, so the head's replay writes way 0 with bad parity
+    write_register(REG_CONTROL, 32'h0000_002F);
+    $display("cycle %0d: %s, chain parked and injection armed", cycle, what);
+    u_hosts.hold_bisnp = 0;
+    wait_snoop(mark, 1, BISNP_DATA, own, what);
+
+    // Send a device write and a read by the owner once the error is found, around the BIRsps of the parity recall
+    wait_host(ids[0], chain[0]);
+    idle_cycles(offset);
+    late_id = u_device.post(DWR[1:0], own | 3);
+    late_read_id = u_hosts.post(1, u_hosts.OP_RD_NC, own | 2);
+
+    wait_device(head_id, head);
+    wait_device(ids[1], chain[1]);
+    wait_host(ids[2], chain[2]);
+    wait_device(ids[3], chain[3]);
+    wait_host(ids[4], chain[4]);
+    wait_device(late_id, late);
+    wait_host(late_read_id, late_read);
+    quiet(4000);
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+
+    // The head is served, and the first replay behind it finds the error and recalls the bad sector
+    expect_flags(head, GRANT_NONE, 1, 1, 0, {what, ": head DRD"});
+    if (head.result[91]) begin
+      report_error($sformatf("%s: head DRD reports the error that its own write stored", what));
+    end
+    if (!chain[0].result[91] || chain[0].result[89:88] != GRANT_NONE || chain[0].result[95] || !chain[0].result[94]) begin
+      report_error($sformatf("%s: %s flags %b, expected a parked result with the uncorrectable error", what,
+                             request_text(chain[0]), chain[0].result[95:88]));
+    end
+    for (int host = 0; host < 4; host++) begin
+      if (count_snoops(mark, host, BISNP_INV_BLK, bad) != 1) begin
+        report_error($sformatf("%s: %0d BISNP_INV_BLK of sector %h to host %0d after the error, expected 1", what,
+                               count_snoops(mark, host, BISNP_INV_BLK, bad), bad, host));
+      end
+    end
+    for (int index = 1; index < 5; index++) begin
+      if (chain[index].result[91]) begin
+        report_error($sformatf("%s: %s also reports the error, which was dropped", what,
+                               request_text(chain[index])));
+      end
+    end
+    if (variant == 0) begin
+
+      // The parity recall snoops every host, so host requests behind it retry and device requests wait
+      expect_flags(chain[1], GRANT_NONE, chain[1].result[93], 1, 0, {what, ": DWR behind the parity recall"});
+      expect_flags(chain[2], GRANT_NONE, 0, chain[2].result[94], 1, {what, ": host 3 read behind the parity recall"});
+      expect_flags(chain[3], GRANT_NONE, chain[3].result[93], 1, 0, {what, ": DRD behind the parity recall"});
+      expect_flags(chain[4], GRANT_NONE, 0, chain[4].result[94], 1, {what, ": host 0 read behind the parity recall"});
+    end else begin
+
+      // The chain's own sector is untouched and is served in order
+      expect_flags(chain[1], GRANT_NONE, chain[1].result[93], 1, 0, {what, ": DWR behind the error"});
+      expect_flags(chain[2], GRANT_S, chain[2].result[93], 1, 0, {what, ": host 3 read behind the error"});
+      expect_flags(chain[3], GRANT_NONE, chain[3].result[93], 1, 0, {what, ": DRD behind the error"});
+      expect_flags(chain[4], GRANT_E, 1, 1, 0, {what, ": host 0 RD_E behind the error"});
+    end
+
+    // Device results of the sector leave in acceptance order
+    if (!(head.result_cycle < chain[1].result_cycle && chain[1].result_cycle < chain[3].result_cycle &&
+          chain[3].result_cycle < late.result_cycle)) begin
+      report_error($sformatf("%s: device results at %0d, %0d, %0d and %0d, expected in acceptance order", what,
+                             head.result_cycle, chain[1].result_cycle, chain[3].result_cycle, late.result_cycle));
+    end
+    if (chain[0].result_cycle <= head.result_cycle || chain[1].result_cycle <= chain[0].result_cycle) begin
+      report_error($sformatf("%s: %s left at %0d, outside the head at %0d and the DWR at %0d", what,
+                             request_text(chain[0]), chain[0].result_cycle, head.result_cycle,
+                             chain[1].result_cycle));
+    end
+    expect_register(REG_UE_COUNT, 32'hFFFF_FFFF, count_before + 1, {what, ": UE_COUNT"});
+
+    // The bad way was dropped, so its sector allocates again without a recall
+    write_register(REG_CONTROL, 32'h0000_000F);
+    release_all(0);
+    release_all(1);
+    release_all(3);
+    quiet(2000);
+    mark = snoop_next;
+    host_step(1, u_hosts.OP_RD_S, bad | 1, request);
+    expect_flags(request, GRANT_S, 0, 0, 0, {what, ": read of the dropped sector"});
+    expect_no_snoop(mark, {what, ": read of the dropped sector"});
+    release_all(1);
+    quiet(2000);
+  endtask
+
   task automatic run_parity();
     request_t request;
     int mark;
@@ -1978,6 +2298,12 @@ module guwahati_sf_tb;
         report_error($sformatf("one write of inject_parity under traffic left %0d bad sets", found));
       end
       expect_register(REG_UE_COUNT, 32'hFFFF_FFFF, count_before + 1, "UE_COUNT after one injection under traffic");
+    end
+
+    // Parity errors found by the replay of a parked request
+    for (int offset = 0; offset < 6; offset++) begin
+      parity_in_park_chain(0, 8 * offset);
+      parity_in_park_chain(1, 8 * offset);
     end
 
     // A core reset clears the count and the log
