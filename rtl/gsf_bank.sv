@@ -1000,15 +1000,27 @@ module gsf_bank
   assign ue_region = u_ue_region;
   assign retry     = u_valid & u_retry;
 
+  // Judge nothing before the first reset has acted
+  // Registers start at any value until the core reset first acts, 2 to 3
+  // cycles after rst_n falls. The flag's start value holds in simulation
+  // alone, and synthesis removes the flag, which drives only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Room in the write buffer for every insert
-  no_buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(insert & ~insert_match & (&wb_valid)));
+  no_buffer_overflow: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen) !(insert & ~insert_match & (&wb_valid)));
 
   // Every request pass ends in exactly one of a result, a park or its own recall
   logic [2:0] outcome;
 
   assign outcome = {u_result, u_park, u_recall & u_request};
 
-  one_outcome: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_outcome: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen)
     ~u_valid | u_pass.internal | (outcome == 3'b001) | (outcome == 3'b010) | (outcome == 3'b100));
 
 endmodule

@@ -343,6 +343,18 @@ module gsf_intake
   assign mirror_sector[0] = host_replay_grant ? sector_of(host_replay.addr) : sector_of(host_new.addr);
   assign mirror_sector[1] = dev_replay_grant ? sector_of(dev_replay.addr) : sector_of(dev_new.addr);
 
+  // Judge nothing before the first reset has acted
+  // Registers start at any value until the core reset first acts, 2 to 3
+  // cycles after rst_n falls. The flag's start value holds in simulation
+  // alone, and synthesis removes the flag, which drives only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One pass a bank, never into a bank that must drain
   for (genvar k = 0; k < 4; k++) begin : g_check
     logic [4:0] claims;
@@ -351,14 +363,14 @@ module gsf_intake
                      seq_pass_grant & (seq_bank == 2'(k)), host_go & (bank_of(host_new.addr) == 2'(k)),
                      dev_go & (bank_of(dev_new.addr) == 2'(k))};
 
-    one_pass_per_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0) (claims & (claims - 5'd1)) == 5'd0);
-    no_pass_when_blocked: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(issue_valid[k] & bank_blocked[k]));
+    one_pass_per_bank: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen) (claims & (claims - 5'd1)) == 5'd0);
+    no_pass_when_blocked: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen) !(issue_valid[k] & bank_blocked[k]));
   end
 
   // One read a mirror, none while the mirrors are written
-  one_read_per_mirror: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_read_per_mirror: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen)
     !(seq_read_grant & mirror_read[0]) & !(mirror_claim & (|mirror_read)));
 
-  credits_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0) (host_credits <= 4'd8) & (dev_credits <= 4'd8));
+  credits_in_range: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen) (host_credits <= 4'd8) & (dev_credits <= 4'd8));
 
 endmodule

@@ -122,14 +122,26 @@ module gsf_result (
 
   end
 
+  // Judge nothing before the first reset has acted
+  // Registers start at any value until the core reset first acts, 2 to 3
+  // cycles after rst_n falls. The flag's start value holds in simulation
+  // alone, and synthesis removes the flag, which drives only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credits keep the queues from overflowing
   for (genvar p = 0; p < 2; p++) begin : g_check
-    no_queue_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(insert[p] & (count[p] == 4'd8)));
+    no_queue_overflow: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen) !(insert[p] & (count[p] == 4'd8)));
     logic [3:0] offered;
 
     assign offered = (p == 0) ? bank_res0_valid : bank_res1_valid;
 
-    one_result_per_cycle: assert property (@(posedge clk) disable iff (reset !== 1'b0) (offered & (offered - 4'd1)) == 4'd0);
+    one_result_per_cycle: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen) (offered & (offered - 4'd1)) == 4'd0);
   end
 
 endmodule
