@@ -14,9 +14,11 @@ if ! grep -q "<= wd_in;" "$out/fakeram_256x64.v"; then
   exit 1
 fi
 
-# Build the bench
-echo "building the testbench in $out/obj"
-if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+# Build the bench, with any options of BENCH_FLAGS (for example --assert)
+read -r -a extra_flags <<< "${BENCH_FLAGS:-}"
+read -r -a extra_args <<< "${BENCH_ARGS:-}"
+echo "building the testbench in $out/obj ${BENCH_FLAGS:-}"
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY "${extra_flags[@]}" \
     --top-module guwahati_sf_tb -Mdir "$out/obj" \
     -f rtl/files.f "$out/fakeram_256x64.v" -f tb/files.f > "$out/build.log" 2>&1; then
   tail -40 "$out/build.log"
@@ -24,7 +26,7 @@ if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZEROD
   exit 1
 fi
 
-# Run each test, or those named on the command line
+# Run each test, or those named on the command line, with any plusargs of BENCH_ARGS
 runs=(basic serial collide recall region backpressure reset_core reset_ring reset_both ring parity workload)
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -35,7 +37,7 @@ total_start=$EPOCHREALTIME
 for run in "${runs[@]}"; do
   start=$EPOCHREALTIME
   status=0
-  "$out/obj/Vguwahati_sf_tb" "+test=$run" "+period_ns=1.111" > "$out/$run.log" 2>&1 || status=$?
+  "$out/obj/Vguwahati_sf_tb" "${extra_args[@]}" "+test=$run" "+period_ns=1.111" > "$out/$run.log" 2>&1 || status=$?
   seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.2f", b - a }')
   last=$(grep -v '^- ' "$out/$run.log" | tail -n 1)
   grep '^FIGURE' "$out/$run.log" || true
