@@ -284,3 +284,39 @@ found".
          first is open)
        * test=recall, an allocation tried at 16 offsets around the BIRsp
          of a recalled way, which must never snoop that sector again
+
+Found in the RTL
+----------------
+
+Cases found in the RTL after the reviews, by its tests or by reading it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Requests W, P and Q park on one sector in that order, and W replays
+       and parks again behind a new recall. P's replay finds a parity error,
+       which is decided before the tracker check, so its result may leave
+       ahead of W. P's recall queue entry then becomes the parity recall of
+       the sector rebuilt from the bad way and is not freed, and it drops its
+       own entry ahead. Q still waits behind P's entry, whose hold is now for
+       the other sector, so Q's replay no longer sees W and takes effect
+       before it.
+     - major
+     - None in the RTL yet, because no test reaches the case at the ports.
+       The planned fix is in the recall queue: when the entry ahead of a
+       request keeps its entry for a victim or parity recall, the request
+       takes over that entry's own entry ahead at once, as it does when the
+       entry is freed, and such an entry keeps its entry ahead until it is
+       freed.
+     - * test=parity, parity in a park chain (error in the chain's own
+         sector and in another sector, six offsets), which passes and does
+         not reach the case, because the first replay behind the head always
+         finds the error
+       * Listed among the testbench's known misses
