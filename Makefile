@@ -53,7 +53,7 @@ export SIGNOFF_ROLE := slow
 
 .PHONY: all views synth floorplan pins pdn scan-swap global-place scan-stitch place flow \
   check-withdrawn check-withdrawn-bad check-log-bad count-cells count-cells-bad check-floorplan check-floorplan-placed check-floorplan-bad check-floorplan-hops-bad \
-  ci-flow ci-equivalence equivalence equivalence-rtl equivalence-layout ci-early ci-floorplan model bench signoff-design clean-flow timing-report FORCE
+  ci-flow ci-equivalence equivalence equivalence-rtl equivalence-layout ci-early ci-floorplan model bench bench-starts assert-gate signoff-design clean-flow timing-report FORCE
 
 all: place
 
@@ -211,6 +211,14 @@ model:
 
 bench:
 	scripts/run_bench.sh
+
+# Every bench run with assertions on, from zero and random start values
+bench-starts:
+	scripts/bench_starts.sh
+
+# The RTL assertions stay quiet before the first reset and catch a broken credit count after it
+assert-gate:
+	scripts/assert_gate.sh
 
 signoff-design:
 	signoff run -j $(THREADS) signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff-function
