@@ -220,3 +220,14 @@ in this folder.
      - 61,954
      - 51.9% start
      - Whole sign-off runs S2 and S3
+   * - F4
+     - 7c96382
+     - function checks, synthesis and equivalence
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 55,216 synthesized
+     - not applicable
+     - Assertions from random start values
