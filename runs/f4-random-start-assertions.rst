@@ -86,7 +86,8 @@ caught by credits_in_range. On the RTL of commit 66f20a7 the probe failed on
 seeds 3, 4 and 6, with credits_in_range and once with one_outcome of bank 1,
 all at 1 ns. On the changed RTL it passes, and the forced count is caught.
 
-Synthesis of the changed RTL gave 55,216 cells with 12,008 registers, and the
+Synthesis of the changed RTL gave 55,216 cells with 12,008 registers, a
+netlist identical to that of commit 66f20a7 apart from its header, and the
 equivalence check proved the synthesized netlist equal to the RTL (exit 0,
 no difference found). The sign-off command's lock, design and bench checks
 pass on the merged tree::
