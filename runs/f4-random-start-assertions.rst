@@ -99,7 +99,10 @@ pass on the merged tree::
 
 No design fault showed in these runs, so the RTL got no other change. The
 parity error in a park chain is not reached by the new step of the parity run
-and stays a known miss of the testbench; the RTL was not changed for it.
+and stays a known miss of the testbench; the RTL was not changed for it. The
+planned recall queue fix in the review table was tried on a copy of the tree
+and passed all 192 runs of the matrix, but with no test that fails without
+it, it is not part of the RTL.
 The sign-off coverage check passed on the merged tree. The mutation check
 drew the same mutants as run S3 and caught 25 of 30 over all modules, against
 the bar of 26, with the same survivors as the pending list names, so the gate
