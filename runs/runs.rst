@@ -231,3 +231,14 @@ in this folder.
      - not applicable
      - not applicable
      - Latency histogram and workload seeds
+   * - F4
+     - 7c96382
+     - function checks, synthesis and equivalence
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 55,216 synthesized
+     - not applicable
+     - Assertions from random start values
