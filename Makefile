@@ -52,7 +52,7 @@ export SIGNOFF_MODE := func
 export SIGNOFF_ROLE := slow
 
 .PHONY: all views synth floorplan pins pdn scan-swap global-place scan-stitch place flow \
-  check-withdrawn check-withdrawn-bad check-log-bad count-cells count-cells-bad check-floorplan check-floorplan-placed check-floorplan-bad check-floorplan-hops-bad \
+  check-withdrawn check-withdrawn-bad check-log-bad count-cells count-cells-bad check-floorplan check-floorplan-placed check-floorplan-bad check-floorplan-hops-bad check-floorplan-outline-bad \
   ci-flow ci-equivalence equivalence equivalence-rtl equivalence-layout ci-early ci-floorplan model bench signoff-design clean-flow timing-report FORCE
 
 all: place
@@ -195,6 +195,19 @@ check-floorplan-hops-bad:
 	@if $(CHECK_FLOORPLAN) --def $(FLOW)/3_2_scan_stitch.def --chains $(FLOW)/bad_chains.json; then \
 	  echo "check-floorplan-hops-bad: chains crossing the core passed"; exit 1; \
 	else echo "check-floorplan-hops-bad: the chains crossing the core failed as they must"; fi
+
+# A plan and a DEF with another die than the frozen outline, which the check must refuse
+check-floorplan-outline-bad:
+	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 194940 156870 ) ;/' $(FLOW)/3_2_scan_stitch.def > $(FLOW)/bad_outline.def
+	@for case in "tests/cases/floorplan/other_die.json $(FLOW)/3_2_scan_stitch.def" "$(FLOW)/floorplan.json $(FLOW)/bad_outline.def"; do \
+	  set -- $$case; \
+	  if $(CHECK_FLOORPLAN) --plan $$1 --def $$2 > $(FLOW)/bad_outline.out; then \
+	    echo "check-floorplan-outline-bad: $$1 with $$2 passed"; exit 1; \
+	  elif ! grep -q "FAIL .*outline" $(FLOW)/bad_outline.out; then \
+	    echo "check-floorplan-outline-bad: $$1 with $$2 failed, but not on the outline"; exit 1; \
+	  else grep "FAIL .*outline" $(FLOW)/bad_outline.out; \
+	    echo "check-floorplan-outline-bad: $$1 with $$2 failed as it must"; fi; \
+	done
 
 # Continuous integration
 ci-flow: $(FLOW)/3_2_scan_stitch.odb check-withdrawn

@@ -846,24 +846,29 @@ starting utilization of 0.52. The ten macros cover 10 x 16.72 x 42.0 =
 
    * - Quantity
      - First guess
-     - Proposed freeze (commit efa0933, run R4)
+     - Frozen (commit efa0933)
    * - standard-cell area
      - 6,000 um2
      - 8,210 um2 (55,206 cells)
    * - core area, (cells + 7,022) / 0.52
      - 25,043 um2
-     - 29,349 um2 after snapping (51.9%)
-   * - core height, sqrt(area / 1.25)
-     - 141.5 um
-     - 153.36 um
-   * - core width, 1.25 x height
+     - 29,293 um2, 29,349 um2 after snapping (51.9%)
+   * - core width, sqrt(1.25 x area)
      - 176.9 um
-     - 191.376 um
+     - 191.35 um, snapped up to 191.376 um (3,544 sites of 0.054 um)
+   * - core height, width / 1.25
+     - 141.5 um
+     - 153.10 um, snapped up to 153.36 um (568 rows of 0.27 um)
+   * - die, core plus 2.16 um on each side
+     - 181.2 x 145.8 um
+     - 195.696 x 157.68 um (30,857.35 um2)
 
-The floorplan script computes the outline from the synthesized netlist in the
-same way, with a die margin of 2.16 um, so the proposed die is 195.696 by
-157.68 um. The outline is fixed at RTL freeze. At the proposed outline the
-two macro rows take 84 um of the height, which leaves a spine 69.4 um tall.
+The outline was computed in this way from the netlist synthesized at commit
+efa0933 and is fixed since RTL freeze. The flow settings hold the core and
+die sizes, and the floorplan takes them from there, so a later netlist
+changes only the utilization. The floorplan check fails when the placed die
+or the rows' span differs from the settings. At the frozen outline the two
+macro rows take 84 um of the height, which leaves a spine 69.4 um tall.
 Each row needs 16.72 + 2 x (2 x 16.72 + 16) = 115.6 um of the width, which
 leaves (191.4 - 115.6) / 4 = 18.9 um for each of its four gaps.
 

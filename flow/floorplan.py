@@ -63,15 +63,22 @@ def main():
     macro_area = sum(masters[master]["size"][0] * masters[master]["size"][1] for master in macros.values())
     print(f"floorplan: {cell_count} cells of {cell_area:.1f} um2, {len(macros)} macros of {macro_area:.1f} um2")
 
-    # size the core
-    core_area = (cell_area + macro_area) / settings["core_utilization"]
-    aspect = settings["core_aspect"]
-    core_width = snap(math.sqrt(core_area * aspect), site_width, up=True)
-    core_height = snap(core_width / aspect, row_height, up=True)
+    # take the frozen outline from the settings
+    core_width = settings["core_width"]
+    core_height = settings["core_height"]
     margin = settings["die_margin"]
+    for name, value, grid in (("core_width", core_width, site_width), ("core_height", core_height, row_height),
+                              ("die_margin", margin, row_height)):
+        if abs(value / grid - round(value / grid)) > 1e-6:
+            sys.exit(f"floorplan: {name} {value} um is off the {grid} um grid")
     core = (margin, margin, round(margin + core_width, 4), round(margin + core_height, 4))
     die = (0.0, 0.0, round(core[2] + margin, 4), round(core[3] + margin, 4))
-    print(f"floorplan: core {core_width} x {core_height} um, die {die[2]} x {die[3]} um")
+    if (die[2], die[3]) != (settings["die_width"], settings["die_height"]):
+        sys.exit(f"floorplan: core and margin give a die of {die[2]} x {die[3]} um, "
+                 f"the settings {settings['die_width']} x {settings['die_height']} um")
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    print(f"floorplan: core {core_width} x {core_height} um, die {die[2]} x {die[3]} um, "
+          f"starting utilization {100 * utilization:.1f}%")
 
     # place the macro rows against the north and south edges
     places = []
@@ -130,7 +137,7 @@ def main():
             tcl.write(f"create_blockage -region {{{box[0]} {box[1]} {box[2]} {box[3]}}}\n")
 
     plan = {"cell_count": cell_count, "cell_area_um2": round(cell_area, 3), "macro_area_um2": round(macro_area, 3),
-            "core": core, "die": die, "utilization": round((cell_area + macro_area) / (core_width * core_height), 4),
+            "core": core, "die": die, "utilization": round(utilization, 4),
             "macros": places, "blockages": blockages}
     with open(args.json, "w") as stream:
         json.dump(plan, stream, indent=1)

@@ -1,9 +1,15 @@
 # Flow settings
 
 # Floorplan
+# The outline is frozen at RTL freeze, so a new netlist moves only the
+# utilization, never the die.
+set core_width 191.376
+set core_height 153.36
+set die_margin 2.16
+set die_width 195.696
+set die_height 157.68
 set core_utilization 0.52
 set core_aspect 1.25
-set die_margin 2.16
 set bank_channel 16.0
 set macro_halo 1.0
 set narrow_gap 14.0

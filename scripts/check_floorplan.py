@@ -109,6 +109,10 @@ def drives_port(design, components, flop, port):
     return False
 
 
+def same(first, second):
+    return len(first) == len(second) and all(abs(a - b) < 0.001 for a, b in zip(first, second))
+
+
 def find_unit(components, unit):
     pattern = re.compile(r"(^|[./])" + re.escape(unit).replace(r"\.", r"[./]") + r"[./]u_macro$")
     return [name for name in components if pattern.search(name)]
@@ -132,6 +136,23 @@ def main():
     core = plan["core"]
     die = design["die"]
     components = design["components"]
+
+    # frozen outline
+    wanted_die = [0.0, 0.0, settings["die_width"], settings["die_height"]]
+    margin = settings["die_margin"]
+    wanted_core = [margin, margin, round(margin + settings["core_width"], 4), round(margin + settings["core_height"], 4)]
+    row_height = sites["asap7sc7p5t"][1]
+    rows = design["rows"]
+    placed_core = [min(row[0] for row in rows), min(row[1] for row in rows),
+                   max(row[2] for row in rows), max(row[1] for row in rows) + row_height] if rows else []
+    report.check(same(die, wanted_die), f"placed outline: die {die[2]:.3f} x {die[3]:.3f} um, "
+                 f"settings {wanted_die[2]:.3f} x {wanted_die[3]:.3f} um")
+    report.check(same(placed_core, wanted_core), "placed outline: rows span "
+                 + (" ".join(f"{value:.3f}" for value in placed_core) or "nothing")
+                 + f", settings core {' '.join(f'{value:.3f}' for value in wanted_core)}")
+    report.check(same(plan["die"], wanted_die) and same(plan["core"], wanted_core),
+                 f"planned outline: die {plan['die'][2]:.3f} x {plan['die'][3]:.3f} um, "
+                 f"core {plan['core'][2] - plan['core'][0]:.3f} x {plan['core'][3] - plan['core'][1]:.3f} um as in the settings")
 
     # utilization
     report.check(abs(plan["utilization"] - settings["core_utilization"]) <= 0.01,
