@@ -12,12 +12,13 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --layout "$(LAYOUT_RUN)"
 
-.PHONY: cts route eco finish gds handoff picture signoff-full signoff-scripts \
+.PHONY: cts global-route route-gate-bad route eco finish gds handoff picture signoff-full signoff-scripts \
   clock-report clock-report-bad pin-order pin-order-bad macro-ir macro-ir-bad
 
 # Stage inputs, stamped by content
 INPUTS_4_cts := $(FLOW)/3_3_detail_place.odb flow/cts.tcl $(LOAD)
-INPUTS_5_route := $(FLOW)/4_cts.odb flow/route.tcl $(LOAD)
+INPUTS_5_1_global_route := $(FLOW)/4_cts.odb flow/global_route.tcl scripts/check_route.py $(LOAD)
+INPUTS_5_route := $(FLOW)/5_1_global_route.odb flow/route.tcl scripts/check_route.py $(LOAD)
 INPUTS_5_3_eco := $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef flow/eco.tcl $(LOAD)
 INPUTS_6_final := $(FLOW)/5_3_eco.odb flow/finish.tcl $(LOAD)
 INPUTS_6_gds := $(FLOW)/6_final.def flow/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
@@ -33,12 +34,26 @@ $(FLOW)/4_cts.odb: $(FLOW)/4_cts.inputs
 	$(call layout_step,flow/cts.tcl,$(FLOW)/logs/4_cts.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/4_cts.log
 
-# Global and detailed routing
+# Global routing, which stops on any congested gcell
+global-route: $(FLOW)/5_1_global_route.odb
+$(FLOW)/5_1_global_route.odb: $(FLOW)/5_1_global_route.inputs
+	$(call layout_step,flow/global_route.tcl,$(FLOW)/logs/5_1_global_route.log)
+	$(PYTHON) scripts/check_log.py $(FLOW)/logs/5_1_global_route.log
+
+# Detailed routing, which stops on any router marker
 route: $(FLOW)/5_2_route.odb
 $(FLOW)/5_2_route.odb: $(FLOW)/5_route.inputs
 	$(call layout_step,flow/route.tcl,$(FLOW)/logs/5_route.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/5_route.log
 $(FLOW)/5_2_route.spef: $(FLOW)/5_2_route.odb
+
+# A congested gcell, a router marker and a garbled line, which the gate must refuse
+route-gate-bad:
+	@for case in "--congestion tests/cases/route/congested_hub.rpt" "--drc tests/cases/route/drc_short.rpt" \
+	  "--drc tests/cases/route/garbled.rpt" "--congestion $(FLOW)/reports/no_such_report.rpt"; do \
+	  if $(PYTHON) scripts/check_route.py $$case; then \
+	    echo "route-gate-bad: $$case passed"; exit 1; \
+	  else echo "route-gate-bad: $$case failed as it must"; fi; done
 
 # ECO on the routed database
 eco: $(FLOW)/5_3_eco.odb

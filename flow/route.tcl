@@ -1,4 +1,4 @@
-# Routing
+# Detailed routing
 
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
@@ -12,7 +12,7 @@ foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 
-read_db $::env(FLOW_DIR)/4_cts.odb
+read_db $::env(FLOW_DIR)/5_1_global_route.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
@@ -20,64 +20,34 @@ set_propagated_clock [all_clocks]
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
-# Global route on M2 to M7
-# M8 and M9 carry only the power mesh. The routing rounds are given, because
-# the router's early end stopped with single tracks over the reserve.
-set_global_routing_layer_adjustment $pin_access_layers $pin_access_reserve
-set_global_routing_layer_adjustment $upper_layers $upper_reserve
-set congestion_report $reports/5_1_congestion.rpt
-file delete -force $congestion_report $reports/5_1_congestion_repaired.rpt
-global_route -congestion_report_file $congestion_report -congestion_iterations $route_rounds -allow_congestion -verbose
+# Route in detail along the global routes
+set drc_report $reports/5_2_route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+global_connect
+set antennas [check_antennas -report_file $reports/5_2_antenna.rpt]
+puts "route: $antennas antenna faults"
 
-# Stop on overflow
-# The congestion report lists each gcell that overflows. Detailed routing of
-# a congested design takes hours and leaves shorts, so the flow stops here
-# with the database saved for a look at the congestion map.
-proc overflow_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set stream [open $report]
-    set count [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-    return $count
+# Stop on any router marker
+# Shorts stop the extraction that the ECO is timed by, so the database is
+# saved under another name for a look at the markers.
+if {[catch {exec $::env(PYTHON) scripts/check_route.py --drc $drc_report} result] || $antennas > 0} {
+    puts $result
+    write_db $::env(FLOW_DIR)/5_2_route_markers.odb
+    write_def $::env(FLOW_DIR)/5_2_route_markers.def
+    error "route: router markers or antenna faults left, see $drc_report"
 }
-set overflow [overflow_count $congestion_report]
-puts "route: $overflow congested gcells after global routing"
-set summary [open $reports/5_1_overflow.txt w]
-puts $summary $overflow
-close $summary
+puts $result
 
-# Go on past single tracks over the reserve only where the router sees room
-# Such gcells still have free tracks, and the detailed router has routed
-# every one so far without a marker, which the stop below checks. The count
-# stays in the reports as an open item.
-if {$overflow > 0 && ![check_routability -congestion_iterations $route_rounds -report_file $reports/5_1_routability.rpt]} {
-    write_db $::env(FLOW_DIR)/5_1_congested.odb
-    error "route: global routing overflows in $overflow gcells and the design will not route, see $congestion_report"
-}
+write_db $::env(FLOW_DIR)/5_2_route.odb
+write_def $::env(FLOW_DIR)/5_2_route.def
 
-# Repair on global routes
-estimate_parasitics -global_routing
-repair_design -case_ports
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
-# The incremental route copies the first route's markers into its report,
-# so the router's own verdict decides here.
-if {![check_routability -congestion_iterations $route_rounds -report_file $reports/5_1_routability_repaired.rpt]} {
-    write_db $::env(FLOW_DIR)/5_1_congested.odb
-    error "route: after the repairs the design will not route, see $reports/5_1_routability_repaired.rpt"
-}
-check_placement -verbose
-
-# Repair antennas on the global routes
-# The kit has no antenna diode, so faults are cured by metal bridges.
-if {[check_antennas] > 0} {
-    repair_antennas -jumper_only
-}
+# Extract the routed wires for the ECO
+# The database is written first, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/5_2_route.spef
+read_spef -corner slow $::env(FLOW_DIR)/5_2_route.spef
+read_spef -corner fast $::env(FLOW_DIR)/5_2_route.spef
 
 proc report_slack {stage file} {
     set summary [open $file w]
@@ -93,47 +63,6 @@ proc report_slack {stage file} {
     }
     close $summary
 }
-
-# Report slack on global routes
-estimate_parasitics -global_routing
-report_slack "route: global" $reports/5_1_global_route_slack.tsv
-
-write_db $::env(FLOW_DIR)/5_1_global_route.odb
-write_def $::env(FLOW_DIR)/5_1_global_route.def
-
-# Route in detail
-set drc_report $reports/5_2_route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
-global_connect
-
-# Count the router's markers and antenna faults
-set markers 0
-if {[file exists $drc_report]} {
-    set stream [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-}
-set antennas [check_antennas -report_file $reports/5_2_antenna.rpt]
-puts "route: $markers router markers, $antennas antenna faults"
-
-# Stop on markers
-# Shorts stop the extraction that the ECO is timed by, so the database is
-# saved under another name for a look at the markers.
-if {$markers > 0} {
-    write_db $::env(FLOW_DIR)/5_2_route_markers.odb
-    write_def $::env(FLOW_DIR)/5_2_route_markers.def
-    error "route: $markers router markers left, see $drc_report"
-}
-
-write_db $::env(FLOW_DIR)/5_2_route.odb
-write_def $::env(FLOW_DIR)/5_2_route.def
-
-# Extract the routed wires for the ECO
-# The database is written first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/5_2_route.spef
-read_spef -corner slow $::env(FLOW_DIR)/5_2_route.spef
-read_spef -corner fast $::env(FLOW_DIR)/5_2_route.spef
 
 # Report slack on extracted wires
 report_slack route $reports/5_2_route_slack.tsv
