@@ -12,7 +12,7 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --layout "$(LAYOUT_RUN)"
 
-.PHONY: cts global-route route-gate-bad route eco finish gds handoff picture signoff-full signoff-scripts \
+.PHONY: cts global-route route-gate-bad route eco signoff-slack worst-paths worst-paths-bad finish gds handoff picture signoff-full signoff-scripts \
   clock-report clock-report-bad pin-order pin-order-bad macro-ir macro-ir-bad
 
 # Stage inputs, stamped by content
@@ -115,6 +115,23 @@ signoff-full: $(FLOW)/6_final.def $(FLOW)/6_final.gds
 	echo "signoff-full: exit $$status"; exit $$status
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
+
+# Slack run between layouts and its worst paths
+SLACK_OUT := $(BUILD)/signoff-slack
+signoff-slack: $(FLOW)/6_final.def $(FLOW)/6_final.gds
+	signoff run -j 6 signoff/$(DESIGN).toml --only slack,electrical --out $(SLACK_OUT)
+
+# Five worst setup paths at SS and hold paths at FF, as a table for a run record
+WORST_RUN ?= $(SLACK_OUT)
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --run $(WORST_RUN) --out $(REPORTS)/worst_paths_$(notdir $(WORST_RUN)).rst
+
+# A path cut off before its slack and a run without its hold report, which the script must refuse
+worst-paths-bad:
+	@for case in truncated no_hold; do \
+	  if $(PYTHON) scripts/worst_paths.py --run tests/cases/worst_paths/$$case --count 1 --out $(BUILD)/worst_paths_bad.rst; then \
+	    echo "worst-paths-bad: $$case passed"; exit 1; \
+	  else echo "worst-paths-bad: $$case failed as it must"; fi; done
 
 # Clock insertion and skew by group
 clock-report:

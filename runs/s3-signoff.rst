@@ -81,3 +81,100 @@ The scan shift ran through all 17 chains of the final netlist (744 or 745
 flops on each chain of clk and 100 on ring_clk, 2,980 shift cycles, no wrong
 bit). The clock report's port registers lie within 6.1 ps of the register
 mean at every corner.
+
+Worst paths of run S3
+---------------------
+
+``scripts/worst_paths.py`` read the functional mode's setup report at SS and
+hold report at FF of this run (``make worst-paths``). The report holds five
+paths of each path group, so the tables below are the five worst of all
+groups. Gates count the cells between the launch register and the capture
+pin, and the last column gives the figures of the report that bound each
+path.
+
+.. list-table:: Worst setup paths at SS (func)
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack (ps)
+     - Gates
+     - Macro
+     - Limited by
+   * - ``u_bank1.d_same_set$_DFF_P_``
+     - ``u_bank1.u_ways[29]$_DFFE_PP_/D``
+     - +15.2
+     - 37
+     - no
+     - capture clock 48 ps early, logic depth of 37 gates
+   * - ``u_bank1.d_same_set$_DFF_P_``
+     - ``u_bank1.u_ways[89]$_DFFE_PP_/D``
+     - +20.1
+     - 37
+     - no
+     - capture clock 48 ps early, logic depth of 37 gates
+   * - ``u_bank1.d_same_set$_DFF_P_``
+     - ``u_bank1.u_ways[59]$_DFFE_PP_/D``
+     - +20.8
+     - 37
+     - no
+     - capture clock 48 ps early, logic depth of 37 gates
+   * - ``u_bank1.d_same_set$_DFF_P_``
+     - ``u_bank1.u_ways[119]$_DFFE_PP_/D``
+     - +21.0
+     - 37
+     - no
+     - capture clock 48 ps early, logic depth of 37 gates
+   * - ``u_bank0.d_same_set$_DFF_P_``
+     - ``u_bank0.u_ways[29]$_DFFE_PP_/D``
+     - +21.7
+     - 36
+     - no
+     - capture clock 45 ps early, logic depth of 36 gates
+
+.. list-table:: Worst hold paths at FF (func)
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack (ps)
+     - Gates
+     - Macro
+     - Limited by
+   * - ``u_result.slot_data[0][4][4]$_DFFE_PP_``
+     - ``u_result.slot_data[0][5][4]$_DFFE_PP_/SI``
+     - +9.4
+     - 0
+     - no
+     - capture clock 27 ps late, scan hop, short path of 0 gates
+   * - ``u_result.slot_data[1][0][59]$_DFFE_PP_``
+     - ``u_result.slot_data[1][3][59]$_DFFE_PP_/SI``
+     - +9.6
+     - 0
+     - no
+     - capture clock 26 ps late, scan hop, short path of 0 gates
+   * - ``u_result.slot_data[0][7][68]$_DFFE_PP_``
+     - ``u_result.slot_data[0][0][68]$_DFFE_PP_/SI``
+     - +9.6
+     - 0
+     - no
+     - capture clock 27 ps late, scan hop, short path of 0 gates
+   * - ``u_result.slot_data[0][7][69]$_DFFE_PP_``
+     - ``u_result.slot_data[0][0][69]$_DFFE_PP_/SI``
+     - +9.7
+     - 0
+     - no
+     - capture clock 27 ps late, scan hop, short path of 0 gates
+   * - ``u_bank1.d_ways[39]$_DFFE_PP_``
+     - ``u_region.candidate_bits[5]$_DFFE_PP_/SI``
+     - +9.7
+     - 0
+     - no
+     - capture clock 30 ps late, scan hop, short path of 0 gates
+
+The setup paths are the way writes of banks 1 and 0, from the same-set
+forwarding register through the decide stage's state update, 37 and 38 gates
+deep, with the capture clock about 45 ps ahead of the launch clock. The hold
+paths are scan hops in the result queue and one from bank 1 into the region
+unit, with no gate between the registers and a capture clock 27 to 30 ps
+late.
