@@ -83,7 +83,7 @@ INPUTS_2_1_floorplan := $(SYNTH)/$(DESIGN).v flow/2_1_floorplan.tcl flow/floorpl
 INPUTS_2_2_pins := $(FLOW)/2_1_floorplan.odb flow/2_2_pins.tcl flow/pins.py $(LOAD)
 INPUTS_2_3_pdn := $(FLOW)/2_2_pins.odb flow/2_3_pdn.tcl $(LOAD)
 INPUTS_2_4_scan_swap := $(FLOW)/2_3_pdn.odb flow/2_4_scan_swap.tcl $(LOAD)
-INPUTS_3_1_global_place := $(FLOW)/2_4_scan_swap.odb flow/3_1_global_place.tcl $(LOAD)
+INPUTS_3_1_global_place := $(FLOW)/2_4_scan_swap.odb flow/3_1_global_place.tcl flow/unit_cells.py flow/layout_views.py $(LOAD)
 INPUTS_3_2_scan_stitch := $(FLOW)/3_1_global_place.odb flow/3_2_scan_stitch.tcl $(LOAD)
 INPUTS_3_3_detail_place := $(FLOW)/3_2_scan_stitch.odb flow/3_3_detail_place.tcl $(LOAD) $(PLACE_HOOK)
 
@@ -121,6 +121,7 @@ $(FLOW)/2_4_scan_swap.odb: $(FLOW)/2_4_scan_swap.inputs
 # Placement
 global-place: $(FLOW)/3_1_global_place.odb
 $(FLOW)/3_1_global_place.odb: $(FLOW)/3_1_global_place.inputs
+	$(PYTHON) flow/unit_cells.py --def $(FLOW)/2_4_scan_swap.def --unit u_recall --out $(FLOW)/3_1_recall_cells.txt
 	$(call layout_step,flow/3_1_global_place.tcl,$(FLOW)/logs/3_1_global_place.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/3_1_global_place.log
 

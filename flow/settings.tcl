@@ -38,6 +38,7 @@ set supply_layer M9
 # Placement
 set place_density 0.58
 set place_route_demand 0.80
+set recall_padding {1 1}
 
 # Global routing
 # M2 and M3 reach the cell pins and keep a quarter of their tracks for that.
