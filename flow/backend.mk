@@ -12,7 +12,7 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --layout "$(LAYOUT_RUN)"
 
-.PHONY: cts global-route route-gate-bad route eco signoff-slack worst-paths worst-paths-bad finish gds handoff picture signoff-full signoff-scripts \
+.PHONY: routed-picture cts global-route route-gate-bad route eco signoff-slack worst-paths worst-paths-bad finish gds handoff picture signoff-full signoff-scripts \
   clock-report clock-report-bad pin-order pin-order-bad macro-ir macro-ir-bad
 
 # Stage inputs, stamped by content
@@ -22,7 +22,8 @@ INPUTS_5_route := $(FLOW)/5_1_global_route.odb flow/route.tcl scripts/check_rout
 INPUTS_5_3_eco := $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef flow/eco.tcl $(LOAD)
 INPUTS_6_final := $(FLOW)/5_3_eco.odb flow/finish.tcl $(LOAD)
 INPUTS_6_gds := $(FLOW)/6_final.def flow/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
-INPUTS_6_picture := $(FLOW)/6_final.gds flow/picture.py
+INPUTS_6_picture := $(FLOW)/6_final.def flow/unit_picture.py flow/layout_views.py $(CELL_LEFS) $(MACRO_LEFS)
+INPUTS_6_routed_picture := $(FLOW)/6_final.gds flow/picture.py
 INPUTS_handoff_slow := $(FLOW)/6_final.odb flow/views.tcl flow/settings.tcl $(SDC)
 INPUTS_handoff_fast := $(INPUTS_handoff_slow)
 .SECONDARY: $(FLOW)/handoff_slow.inputs $(FLOW)/handoff_fast.inputs
@@ -76,9 +77,16 @@ $(FLOW)/6_final.gds: $(FLOW)/6_gds.inputs
 	  $(addprefix --black-box ,$(MACROS)) $(addprefix --refuse ,$(WITHDRAWN)) --out $@
 	$(PYTHON) scripts/check_withdrawn.py --name $(WITHDRAWN) $(FLOW)/6_final.def $(FLOW)/6_final.v $@
 
-# Layout picture
-picture: $(FLOW)/6_final.png
-$(FLOW)/6_final.png: $(FLOW)/6_picture.inputs
+# Layout pictures
+# The picture shows macros and cells by unit, the routed view every signal layer.
+PICTURE_TITLE ?=
+picture: $(FLOW)/6_final_units.png
+$(FLOW)/6_final_units.png: $(FLOW)/6_picture.inputs
+	$(PYTHON) flow/unit_picture.py --def $(FLOW)/6_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	  --title "$(PICTURE_TITLE)" --out $@
+
+routed-picture: $(FLOW)/6_final.png
+$(FLOW)/6_final.png: $(FLOW)/6_routed_picture.inputs
 	$(PYTHON) flow/picture.py --gds $(FLOW)/6_final.gds --out $@
 
 # Hand-off views

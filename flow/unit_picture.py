@@ -1,41 +1,32 @@
 #!/usr/bin/env python3
-"""Placement picture by unit
-
-Usage:
-  unit_picture.py --def build/flow/3_3_detail_place.def --lef CELLS.lef ... --out picture.png
-
-Draws every placed instance of a DEF as its outline box, coloured by the
-slice unit that its name starts with, and the macros in grey. It fails when
-the DEF has no placed instance or the picture is not written.
-"""
+"""Layout picture by unit"""
 
 import argparse
+import collections
 import pathlib
-import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-# Colour of each unit, macros last
-UNITS = [
-    ("u_host_in", 0x1f77b4),
-    ("u_dev_in", 0x17becf),
-    ("u_birsp_in", 0x9edae5),
-    ("u_intake", 0xd62728),
-    ("u_tracker", 0xff9896),
-    ("u_recall", 0xff7f0e),
-    ("u_region", 0x8c564b),
-    ("u_bank0", 0x2ca02c),
-    ("u_bank1", 0x98df8a),
-    ("u_bank2", 0x9467bd),
-    ("u_bank3", 0xc5b0d5),
-    ("u_result", 0xe377c2),
-    ("u_ring", 0xbcbd22),
-    ("u_reset", 0x7f7f7f),
-    ("u_init", 0x7f7f7f),
-    ("other", 0xc7c7c7),
-    ("macro", 0x505050),
+from layout_views import label_cells, read_def
+
+# Colour of each group in the key, from west to east
+GROUPS = [
+    ("ports", "u_host_in, u_dev_in,\nu_birsp_in", 0x1f77b4),
+    ("u_intake", "u_intake", 0xd62728),
+    ("u_tracker", "u_tracker", 0xff9896),
+    ("u_recall", "u_recall", 0xff7f0e),
+    ("u_region", "u_region", 0x8c564b),
+    ("u_bank0", "u_bank0", 0x2ca02c),
+    ("u_bank1", "u_bank1", 0x98df8a),
+    ("u_bank2", "u_bank2", 0x9467bd),
+    ("u_bank3", "u_bank3", 0xc5b0d5),
+    ("u_result", "u_result", 0xe377c2),
+    ("u_ring", "u_ring", 0xbcbd22),
+    ("u_reset", "u_reset, u_init", 0x17becf),
+    ("clock", "clock tree and gates", 0x000000),
+    ("repair", "repair buffers", 0x9a9a9a),
 ]
 
 
@@ -53,80 +44,108 @@ def read_sizes(lef_files):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Draw a placed or routed DEF with its cells coloured by unit.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--macro", default="fakeram_256x64")
+    parser.add_argument("--title", default="")
+    parser.add_argument("--width", type=int, default=800)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
-    print(f"unit_picture: {len(sizes)} cell sizes from {len(args.lef)} LEF files")
+    print(f"unit_picture: {len(sizes)} cell sizes from {len(args.lef)} LEF files", flush=True)
+    die, components, nets = read_def(args.def_file)
+    print(f"unit_picture: {len(components)} cells and macros, {len(nets)} nets", flush=True)
+    labels = label_cells(components, nets)
+    counts = collections.Counter(labels.get(name, "unlabelled") for name, item in components.items()
+                                 if item[0] != args.macro)
+    print("unit_picture: " + ", ".join(f"{group} {count}" for group, count in counts.most_common()))
+    unlabelled = counts.get("unlabelled", 0)
+    if unlabelled > 0.01 * sum(counts.values()):
+        sys.exit(f"unit_picture: {unlabelled} cells reach no unit")
 
-    # Read the placed components
-    text = pathlib.Path(args.def_file).read_text()
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    scale = float(units.group(1)) if units else 1000.0
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    if not die:
-        sys.exit("unit_picture: the DEF has no die area")
-    section = text.split("\nCOMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
-    placed = re.findall(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section)
-    if not placed:
-        sys.exit("unit_picture: no placed instance in the DEF")
-
-    # Draw one box per instance on its unit's layer
+    # Draw each cell on its group's layer and each macro as a frame with its name
     layout = db.Layout()
     layout.dbu = 0.001
-    top = layout.create_cell("placement")
-    layers = {name: layout.layer(index + 1, 0) for index, (name, _) in enumerate(UNITS)}
-    outline = layout.layer(100, 0)
-    x0, y0, x1, y1 = (int(value) / scale for value in die.groups())
-    top.shapes(outline).insert(db.DBox(x0, y0, x1, y1))
-    drawn = 0
-    for name, master, x, y, orient in placed:
+    top = layout.create_cell("units")
+    layers = {group: layout.layer(index + 1, 0) for index, (group, _, _) in enumerate(GROUPS)}
+    layers["unlabelled"] = layout.layer(99, 0)
+    frame = layout.layer(100, 0)
+    text_layer = layout.layer(101, 0)
+    top.shapes(frame).insert(db.DBox(*die))
+    missing = set()
+    macros = 0
+    for name, (master, x, y, orient) in components.items():
+        if x is None:
+            continue
         if master not in sizes:
+            missing.add(master)
             continue
         width, height = sizes[master]
-        if orient in ("R90", "R270", "MXR90", "MYR90"):
+        if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
+        box = db.DBox(x, y, x + width, y + height)
         if master == args.macro:
-            unit = "macro"
+            top.shapes(frame).insert(box)
+            label = name.removesuffix(".u_macro")
+            text = db.DText(label.replace(".", "\n"), db.DTrans(db.DTrans.R90, x + width / 2, y + height / 2))
+            text.halign = db.HAlign.HAlignCenter
+            text.valign = db.VAlign.VAlignCenter
+            top.shapes(text_layer).insert(text)
+            macros += 1
         else:
-            head = name.replace("\\", "").split(".")[0].split("/")[0]
-            unit = next((key for key, _ in UNITS if head == key or head.startswith(key + "_")), "other")
-        left = int(x) / scale
-        bottom = int(y) / scale
-        top.shapes(layers[unit]).insert(db.DBox(left, bottom, left + width, bottom + height))
-        drawn += 1
-    print(f"unit_picture: {drawn} of {len(placed)} instances drawn")
+            top.shapes(layers[labels.get(name, "unlabelled")]).insert(box)
+    if missing:
+        sys.exit(f"unit_picture: no LEF size for {' '.join(sorted(missing))}")
+    print(f"unit_picture: {macros} macros", flush=True)
 
-    # Render with a colour and fill per unit
+    # Key to the east of the die
+    step = (die[3] - die[1]) / (len(GROUPS) + 1)
+    left = die[2] + 6.0
+    for index, (group, caption, _) in enumerate(GROUPS):
+        bottom = die[3] - (index + 1) * step
+        top.shapes(layers[group]).insert(db.DBox(left, bottom, left + 5.0, bottom + 0.6 * step))
+        text = db.DText(caption, db.DTrans(left + 7.0, bottom + 0.3 * step))
+        text.valign = db.VAlign.VAlignCenter
+        top.shapes(text_layer).insert(text)
+    if args.title:
+        top.shapes(text_layer).insert(db.DText(args.title, db.DTrans(die[0], die[3] + 3.0)))
+
+    # Render
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "true")
+    view.set_config("default-text-size", "3.8")
+    view.set_config("text-font", "1")
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
-    for position, (name, colour) in enumerate(UNITS):
+    for position, (group, _, colour) in enumerate(GROUPS):
         node = lay.LayerProperties()
         node.source = f"{position + 1}/0@1"
-        node.name = name
         node.fill_color = colour
         node.frame_color = colour
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
-    frame = lay.LayerProperties()
-    frame.source = "100/0@1"
-    frame.frame_color = 0x000000
-    frame.dither_pattern = 1
-    view.insert_layer(view.end_layers(), frame)
+    for source, colour, stipple in (("99/0@1", 0xff00ff, 0), ("100/0@1", 0x000000, 1), ("101/0@1", 0x000000, 1)):
+        node = lay.LayerProperties()
+        node.source = source
+        node.frame_color = colour
+        node.fill_color = colour
+        node.text_color = colour
+        node.dither_pattern = stipple
+        node.width = 2 if source.startswith("100") else 1
+        view.insert_layer(view.end_layers(), node)
     view.max_hier()
-    view.zoom_fit()
-    view.save_image(args.out, 700, 560)
+    full = db.DBox(die[0] - 2.0, die[1] - 2.0, die[2] + 82.0, die[3] + 10.0)
+    view.zoom_box(full)
+    height = round(args.width * full.height() / full.width())
+    view.save_image(args.out, args.width, height)
     if not pathlib.Path(args.out).is_file():
         sys.exit(f"unit_picture: {args.out} was not written")
-    print(f"unit_picture: wrote {args.out}")
+    print(f"unit_picture: wrote {args.out} ({args.width} x {height})")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ MACRO = re.compile(r"\((fakeram_\w+)\)")
 PORT = re.compile(r"^(\S+) \((input|output) port clocked by (\S+)\)$")
 LINE = re.compile(r"^\s*(?:(\d+)\s+)?(?:([-\d.]+)\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([\^v])\s+(\S+)(?:\s+\((\S+)\))?\s*$")
 CLOCK_EDGE = re.compile(r"^\s*([-\d.]+)\s+([-\d.]+)\s+clock (\S+) \((rise|fall) edge\)")
-TIMED = re.compile(r"^\s*([-\d.]+)\s+([-\d.]+)\s+(.+?)\s*$")
+TIMED = re.compile(r"^\s*([-\d.]+)\s+([-\d.]+)\s+(?:[\^v] )?(.+?)\s*$")
 
 
 class ReportError(Exception):

@@ -10,13 +10,17 @@ fakeram_256x64 macros, and a region summary mirrored in two more macros
 tracks whole 4 KB regions that one host has streamed. The block is one flat
 ASAP7 level, `guwahati_sf`, at 900 MHz with ten macros.
 
-![Layout of run R4 (commit efa0933)](doc/figures/layout_r4.png)
+![Layout of run R5 (commit efa0933), cells by unit](doc/figures/layout_r5_units.png)
 
-The picture is the final layout of run R4 at commit efa0933, drawn from its
-GDS: the ten macros in two rows against the north and south edges (drawn as
-their pins, since the kit gives them no layout), the bank logic in the
-channels between each pair, and the spine between the rows with the intake,
-tracker, recall queue and result queues.
+The picture is the final layout of run R5 at RTL commit efa0933, drawn from
+its DEF by `make picture`: the ten macros in two rows against the north and
+south edges with their instance names, and every standard cell in the colour
+of its unit, with the clock tree and the repair buffers apart. The bank logic
+fills the channels between each pair of macros, the port registers sit at the
+west edge and the result queues at the east edge, and the recall queue
+stretches along the spine between the intake and the four banks.
+[doc/figures/layout_r5_routed.png](doc/figures/layout_r5_routed.png), drawn
+by `make routed-picture` from the GDS, shows the routed signal layers.
 
 ## Targets and results
 
