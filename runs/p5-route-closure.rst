@@ -158,7 +158,9 @@ gcells; a routability aim of 0.75 left 3 and a density of 0.56 left 9. The
 route stage now goes on past such overflow when the router judges the design
 routable (GRT-9041, "The design will route"), records the count, and still
 stops on any detailed-routing marker. R4 routed without a marker, and the
-target of no overflow before detailed routing stays open for this commit.
+target of no overflow before detailed routing stays open for this commit. Run R5 later cleared it by padding the
+recall queue's cells, and the route stage stops again on any congested gcell
+(record "Global route closure on the frozen outline").
 
 The overflow count sits at the level of single tracks, and small changes
 elsewhere in the flow move it by a few gcells either way, so a later change

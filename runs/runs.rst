@@ -220,3 +220,14 @@ in this folder.
      - 61,954
      - 51.9% start
      - Whole sign-off runs S2 and S3
+   * - R5
+     - efa0933, recall queue cells padded
+     - GDS, slack run
+     - +17.6 (sign-off slack run), +10.6 (flow's extraction)
+     - 0.0
+     - +9.8
+     - none, before and after the repairs
+     - 0 router markers
+     - 63,078 (15.3% SLVT)
+     - 51.9% start, 61% final
+     - Global route closure on the frozen outline

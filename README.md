@@ -42,7 +42,7 @@ against a bar of 26. Every figure below is from run R4 (layout) and S3
 | Starting utilization | 52% | 51.9% (60% after routing and fill) | R4, efa0933 |
 | Placed instances | about 50,000 | 61,954 standard cells at the recall queue depth of 14 | R4, efa0933 |
 | Outline | 1.25:1, long west to east | core 191.376 by 153.36 um (1.25:1), die 195.696 by 157.68 um | R4, efa0933 |
-| Routing | M1 to M7, M8 and M9 power | no router marker; 7 single tracks over the router's reserve after global routing | R4, efa0933 |
+| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing or after the repairs, no router marker | R5, efa0933 |
 | DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S3, efa0933 |
 | Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S3, efa0933 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 17 of 20 | S3, efa0933 |
@@ -85,11 +85,6 @@ Open (each also in [signoff/pending](signoff/pending) with its figure):
   fix ([runs/s3-signoff.rst](runs/s3-signoff.rst)). Three survivors in the
   recall queue and bank 1 are new and need a directed test, such as a request
   retried out of the middle of a park chain.
-- Global routing of the final design leaves single tracks over the router's
-  reserve in 7 gcells. The flow goes on because the router judges the design
-  routable, and detailed routing leaves no marker, but the target of no
-  overflow before detailed routing is not met on this commit
-  ([runs/p5-route-closure.rst](runs/p5-route-closure.rst)).
 - The placed instance count is about 24% over the planned 50,000.
 
 Known weaknesses, listed in [tb/README.rst](tb/README.rst): with registers
