@@ -129,26 +129,30 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets touched, $unrouted of them unrouted"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+set congestion_report $reports/5_3_eco_congestion.rpt
+set drc_report $reports/5_3_eco_drc.rpt
+file delete -force $congestion_report $drc_report
+global_route -end_incremental -congestion_report_file $congestion_report
 
 # Route the touched nets
-set drc_report $reports/5_3_eco_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
 global_connect
-set markers 0
-if {[file exists $drc_report]} {
-    set stream [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-}
 set antennas [check_antennas -report_file $reports/5_3_eco_antenna.rpt]
-puts "eco: $markers router markers, $antennas antenna faults"
+puts "eco: $antennas antenna faults"
 check_placement -verbose
-if {$markers > 0} {
+
+# Stop on any congested gcell or router marker
+# The router writes its congestion report only when some gcell overflows.
+if {![file exists $congestion_report]} {
+    close [open $congestion_report w]
+}
+if {[catch {exec $::env(PYTHON) scripts/check_route.py --congestion $congestion_report --drc $drc_report} result]} {
+    puts $result
     write_db $::env(FLOW_DIR)/5_3_eco_markers.odb
     write_def $::env(FLOW_DIR)/5_3_eco_markers.def
-    error "eco: $markers router markers left, see $drc_report"
+    error "eco: congested gcells or router markers left, see $congestion_report and $drc_report"
 }
+puts $result
 
 write_db $::env(FLOW_DIR)/5_3_eco.odb
 write_def $::env(FLOW_DIR)/5_3_eco.def
