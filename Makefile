@@ -43,7 +43,7 @@ RTL_FILES := $(shell sed -e 's/\/\/.*//' -e 's/#.*//' rtl/files.f 2>/dev/null | 
 
 SYNTH_RTL_FILES := $(RTL_FILES)
 
-export MACROS DESIGN PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SDC RTL_FILES SYNTH_RTL_FILES
+export PYTHON MACROS DESIGN PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SDC RTL_FILES SYNTH_RTL_FILES
 export FLOW_DIR := $(FLOW)
 export SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
 
@@ -52,7 +52,7 @@ export SIGNOFF_MODE := func
 export SIGNOFF_ROLE := slow
 
 .PHONY: all views synth floorplan pins pdn scan-swap global-place scan-stitch place flow \
-  check-withdrawn check-withdrawn-bad check-log-bad count-cells count-cells-bad count-cells-estimate-bad check-floorplan check-floorplan-placed check-floorplan-bad check-floorplan-hops-bad \
+  check-withdrawn check-withdrawn-bad check-log-bad count-cells count-cells-bad count-cells-estimate-bad check-floorplan check-floorplan-placed check-floorplan-bad check-floorplan-hops-bad check-floorplan-outline-bad \
   ci-flow ci-equivalence equivalence equivalence-rtl equivalence-layout ci-early ci-floorplan model bench bench-starts assert-gate signoff-design clean-flow timing-report FORCE
 
 all: place
@@ -83,7 +83,7 @@ INPUTS_2_1_floorplan := $(SYNTH)/$(DESIGN).v flow/2_1_floorplan.tcl flow/floorpl
 INPUTS_2_2_pins := $(FLOW)/2_1_floorplan.odb flow/2_2_pins.tcl flow/pins.py $(LOAD)
 INPUTS_2_3_pdn := $(FLOW)/2_2_pins.odb flow/2_3_pdn.tcl $(LOAD)
 INPUTS_2_4_scan_swap := $(FLOW)/2_3_pdn.odb flow/2_4_scan_swap.tcl $(LOAD)
-INPUTS_3_1_global_place := $(FLOW)/2_4_scan_swap.odb flow/3_1_global_place.tcl $(LOAD)
+INPUTS_3_1_global_place := $(FLOW)/2_4_scan_swap.odb flow/3_1_global_place.tcl flow/unit_cells.py flow/layout_views.py $(LOAD)
 INPUTS_3_2_scan_stitch := $(FLOW)/3_1_global_place.odb flow/3_2_scan_stitch.tcl $(LOAD)
 INPUTS_3_3_detail_place := $(FLOW)/3_2_scan_stitch.odb flow/3_3_detail_place.tcl $(LOAD) $(PLACE_HOOK)
 
@@ -121,6 +121,7 @@ $(FLOW)/2_4_scan_swap.odb: $(FLOW)/2_4_scan_swap.inputs
 # Placement
 global-place: $(FLOW)/3_1_global_place.odb
 $(FLOW)/3_1_global_place.odb: $(FLOW)/3_1_global_place.inputs
+	$(PYTHON) flow/unit_cells.py --def $(FLOW)/2_4_scan_swap.def --unit u_recall --out $(FLOW)/3_1_recall_cells.txt
 	$(call layout_step,flow/3_1_global_place.tcl,$(FLOW)/logs/3_1_global_place.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/3_1_global_place.log
 
@@ -205,6 +206,19 @@ check-floorplan-hops-bad:
 	@if $(CHECK_FLOORPLAN) --def $(FLOW)/3_2_scan_stitch.def --chains $(FLOW)/bad_chains.json; then \
 	  echo "check-floorplan-hops-bad: chains crossing the core passed"; exit 1; \
 	else echo "check-floorplan-hops-bad: the chains crossing the core failed as they must"; fi
+
+# A plan and a DEF with another die than the frozen outline, which the check must refuse
+check-floorplan-outline-bad:
+	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 194940 156870 ) ;/' $(FLOW)/3_2_scan_stitch.def > $(FLOW)/bad_outline.def
+	@for case in "tests/cases/floorplan/other_die.json $(FLOW)/3_2_scan_stitch.def" "$(FLOW)/floorplan.json $(FLOW)/bad_outline.def"; do \
+	  set -- $$case; \
+	  if $(CHECK_FLOORPLAN) --plan $$1 --def $$2 > $(FLOW)/bad_outline.out; then \
+	    echo "check-floorplan-outline-bad: $$1 with $$2 passed"; exit 1; \
+	  elif ! grep -q "FAIL .*outline" $(FLOW)/bad_outline.out; then \
+	    echo "check-floorplan-outline-bad: $$1 with $$2 failed, but not on the outline"; exit 1; \
+	  else grep "FAIL .*outline" $(FLOW)/bad_outline.out; \
+	    echo "check-floorplan-outline-bad: $$1 with $$2 failed as it must"; fi; \
+	done
 
 # Continuous integration
 ci-flow: $(FLOW)/3_2_scan_stitch.odb check-withdrawn

@@ -12,16 +12,18 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --layout "$(LAYOUT_RUN)"
 
-.PHONY: cts route eco finish gds handoff picture signoff-full signoff-scripts \
+.PHONY: routed-picture cts global-route route-gate-bad route eco signoff-slack worst-paths worst-paths-bad finish gds handoff picture signoff-full signoff-scripts \
   clock-report clock-report-bad pin-order pin-order-bad macro-ir macro-ir-bad
 
 # Stage inputs, stamped by content
 INPUTS_4_cts := $(FLOW)/3_3_detail_place.odb flow/cts.tcl $(LOAD)
-INPUTS_5_route := $(FLOW)/4_cts.odb flow/route.tcl $(LOAD)
-INPUTS_5_3_eco := $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef flow/eco.tcl $(LOAD)
+INPUTS_5_1_global_route := $(FLOW)/4_cts.odb flow/global_route.tcl scripts/check_route.py $(LOAD)
+INPUTS_5_route := $(FLOW)/5_1_global_route.odb flow/route.tcl scripts/check_route.py $(LOAD)
+INPUTS_5_3_eco := $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef flow/eco.tcl scripts/check_route.py $(LOAD)
 INPUTS_6_final := $(FLOW)/5_3_eco.odb flow/finish.tcl $(LOAD)
 INPUTS_6_gds := $(FLOW)/6_final.def flow/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
-INPUTS_6_picture := $(FLOW)/6_final.gds flow/picture.py
+INPUTS_6_picture := $(FLOW)/6_final.def flow/unit_picture.py flow/layout_views.py $(CELL_LEFS) $(MACRO_LEFS)
+INPUTS_6_routed_picture := $(FLOW)/6_final.gds flow/picture.py
 .SECONDARY: $(FLOW)/handoff_SS.inputs $(FLOW)/handoff_FF.inputs
 
 # Clock trees
@@ -31,12 +33,26 @@ $(FLOW)/4_cts.odb: $(FLOW)/4_cts.inputs
 	$(call layout_step,flow/cts.tcl,$(FLOW)/logs/4_cts.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/4_cts.log
 
-# Global and detailed routing
+# Global routing, which stops on any congested gcell
+global-route: $(FLOW)/5_1_global_route.odb
+$(FLOW)/5_1_global_route.odb: $(FLOW)/5_1_global_route.inputs
+	$(call layout_step,flow/global_route.tcl,$(FLOW)/logs/5_1_global_route.log)
+	$(PYTHON) scripts/check_log.py $(FLOW)/logs/5_1_global_route.log
+
+# Detailed routing, which stops on any router marker
 route: $(FLOW)/5_2_route.odb
 $(FLOW)/5_2_route.odb: $(FLOW)/5_route.inputs
 	$(call layout_step,flow/route.tcl,$(FLOW)/logs/5_route.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/5_route.log
 $(FLOW)/5_2_route.spef: $(FLOW)/5_2_route.odb
+
+# A congested gcell, a router marker and a garbled line, which the gate must refuse
+route-gate-bad:
+	@for case in "--congestion tests/cases/route/congested_hub.rpt" "--drc tests/cases/route/drc_short.rpt" \
+	  "--drc tests/cases/route/garbled.rpt" "--congestion $(FLOW)/reports/no_such_report.rpt"; do \
+	  if $(PYTHON) scripts/check_route.py $$case; then \
+	    echo "route-gate-bad: $$case passed"; exit 1; \
+	  else echo "route-gate-bad: $$case failed as it must"; fi; done
 
 # ECO on the routed database
 eco: $(FLOW)/5_3_eco.odb
@@ -59,9 +75,16 @@ $(FLOW)/6_final.gds: $(FLOW)/6_gds.inputs
 	  $(addprefix --black-box ,$(MACROS)) $(addprefix --refuse ,$(WITHDRAWN)) --out $@
 	$(PYTHON) scripts/check_withdrawn.py --name $(WITHDRAWN) $(FLOW)/6_final.def $(FLOW)/6_final.v $@
 
-# Layout picture
-picture: $(FLOW)/6_final.png
-$(FLOW)/6_final.png: $(FLOW)/6_picture.inputs
+# Layout pictures
+# The picture shows macros and cells by unit, the routed view every signal layer.
+PICTURE_TITLE ?=
+picture: $(FLOW)/6_final_units.png
+$(FLOW)/6_final_units.png: $(FLOW)/6_picture.inputs
+	$(PYTHON) flow/unit_picture.py --def $(FLOW)/6_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	  --title "$(PICTURE_TITLE)" --out $@
+
+routed-picture: $(FLOW)/6_final.png
+$(FLOW)/6_final.png: $(FLOW)/6_routed_picture.inputs
 	$(PYTHON) flow/picture.py --gds $(FLOW)/6_final.gds --out $@
 
 # Hand-off views
@@ -137,6 +160,23 @@ signoff-full: $(FLOW)/6_final.def $(FLOW)/6_final.gds
 	echo "signoff-full: exit $$status"; exit $$status
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
+
+# Slack run between layouts and its worst paths
+SLACK_OUT := $(BUILD)/signoff-slack
+signoff-slack: $(FLOW)/6_final.def $(FLOW)/6_final.gds
+	signoff run -j 6 signoff/$(DESIGN).toml --only slack,electrical --out $(SLACK_OUT)
+
+# Five worst setup paths at SS and hold paths at FF, as a table for a run record
+WORST_RUN ?= $(SLACK_OUT)
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --run $(WORST_RUN) --out $(REPORTS)/worst_paths_$(notdir $(WORST_RUN)).rst
+
+# A path cut off before its slack and a run without its hold report, which the script must refuse
+worst-paths-bad:
+	@for case in truncated no_hold; do \
+	  if $(PYTHON) scripts/worst_paths.py --run tests/cases/worst_paths/$$case --count 1 --out $(BUILD)/worst_paths_bad.rst; then \
+	    echo "worst-paths-bad: $$case passed"; exit 1; \
+	  else echo "worst-paths-bad: $$case failed as it must"; fi; done
 
 # Clock insertion and skew by group
 clock-report:

@@ -1,9 +1,15 @@
 # Flow settings
 
 # Floorplan
+# The outline is frozen at RTL freeze, so a new netlist moves only the
+# utilization, never the die.
+set core_width 191.376
+set core_height 153.36
+set die_margin 2.16
+set die_width 195.696
+set die_height 157.68
 set core_utilization 0.52
 set core_aspect 1.25
-set die_margin 2.16
 set bank_channel 16.0
 set macro_halo 1.0
 set narrow_gap 14.0
@@ -32,6 +38,7 @@ set supply_layer M9
 # Placement
 set place_density 0.58
 set place_route_demand 0.80
+set recall_padding {1 1}
 
 # Global routing
 # M2 and M3 reach the cell pins and keep a quarter of their tracks for that.

@@ -10,13 +10,17 @@ fakeram_256x64 macros, and a region summary mirrored in two more macros
 tracks whole 4 KB regions that one host has streamed. The block is one flat
 ASAP7 level, `guwahati_sf`, at 900 MHz with ten macros.
 
-![Layout of run R4 (commit efa0933)](doc/figures/layout_r4.png)
+![Layout of run R5 (commit efa0933), cells by unit](doc/figures/layout_r5_units.png)
 
-The picture is the final layout of run R4 at commit efa0933, drawn from its
-GDS: the ten macros in two rows against the north and south edges (drawn as
-their pins, since the kit gives them no layout), the bank logic in the
-channels between each pair, and the spine between the rows with the intake,
-tracker, recall queue and result queues.
+The picture is the final layout of run R5 at RTL commit efa0933, drawn from
+its DEF by `make picture`: the ten macros in two rows against the north and
+south edges with their instance names, and every standard cell in the colour
+of its unit, with the clock tree and the repair buffers apart. The bank logic
+fills the channels between each pair of macros, the port registers sit at the
+west edge and the result queues at the east edge, and the recall queue
+stretches along the spine between the intake and the four banks.
+[doc/figures/layout_r5_routed.png](doc/figures/layout_r5_routed.png), drawn
+by `make routed-picture` from the GDS, shows the routed signal layers.
 
 ## Targets and results
 
@@ -38,7 +42,7 @@ against a bar of 26. Every figure below is from run R4 (layout) and S3
 | Starting utilization | 52% | 51.9% (60% after routing and fill) | R4, efa0933 |
 | Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 61,954 standard cells after detailed placement; 69,205 in the final layout with the clock tree and hold buffers | R4, efa0933 |
 | Outline | 1.25:1, long west to east | core 191.376 by 153.36 um (1.25:1), die 195.696 by 157.68 um | R4, efa0933 |
-| Routing | M1 to M7, M8 and M9 power | no router marker; 7 single tracks over the router's reserve after global routing | R4, efa0933 |
+| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing or after the repairs, no router marker | R5, efa0933 |
 | DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S3, efa0933 |
 | Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S3, efa0933 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 17 of 20 | S3, efa0933 |
@@ -83,11 +87,6 @@ Open (each also in [signoff/pending](signoff/pending) with its figure):
   fix ([runs/s3-signoff.rst](runs/s3-signoff.rst)). Three survivors in the
   recall queue and bank 1 are new and need a directed test, such as a request
   retried out of the middle of a park chain.
-- Global routing of the final design leaves single tracks over the router's
-  reserve in 7 gcells. The flow goes on because the router judges the design
-  routable, and detailed routing leaves no marker, but the target of no
-  overflow before detailed routing is not met on this commit
-  ([runs/p5-route-closure.rst](runs/p5-route-closure.rst)).
 
 Known weaknesses, listed in [tb/README.rst](tb/README.rst): with registers
 started at random values the RTL assertions can fire at the first clock edge,
