@@ -30,7 +30,13 @@ The mutation check was run with four threads on commit 5b45218::
     control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 Both bars pass, and the check failed only because the pending row had
-nothing left to cover. The row was removed in commit 0d17a05.
+nothing left to cover. The row was removed in commit 0d17a05, and the same
+check on commit 1f2b866 then passed with the same survivors::
+
+    PASS  bench        16 of 16 items passed, 1066 s
+    PASS  mutants      2 of 2 items passed, 1445 s
+    all:     90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 .. list-table::
    :header-rows: 1
