@@ -821,7 +821,8 @@ two in one cycle. Use this order to step a reference model sector by sector.
    * - Two requests for one sector from the same queue (host request queue,
        host release queue or device queue)
      - They take effect in acceptance order, unless the first parks, in which
-       case the second parks behind it. Releases are the exception below.
+       case the second parks behind it. Releases and requests that find a
+       parity error are the exceptions below.
    * - Requests for one sector from different queues
      - The order is free until issue.
    * - A host and a device request for one sector accepted in the same cycle,
@@ -829,6 +830,11 @@ two in one cycle. Use this order to step a reference model sector by sector.
      - The host request takes effect first.
    * - A release for a sector on which other requests are parked
      - The release takes effect at once, ahead of them.
+   * - A new request that finds a parity error in its set while requests for
+       its sector are parked
+     - It takes effect at once with the uncorrectable error result, ahead of
+       them, because the parity check comes before the tracker check (see
+       Decisions).
    * - A host or device result for one sector waiting while an older result
        for that sector waits on the other result port
      - It waits until the older one has transferred.
