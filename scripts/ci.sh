@@ -38,6 +38,11 @@ step early make ci-early THREADS="${THREADS}"
 step floorplan make ci-floorplan THREADS="${THREADS}"
 step xcheck make xcheck
 
+# Bad inputs that the project's own checks must refuse
+step bad-inputs make -s check-withdrawn-bad check-log-bad count-cells-bad count-cells-estimate-bad \
+  latency-histogram-bad route-gate-bad worst-paths-bad unit-cells-bad doc-tables-bad \
+  check-floorplan-outline-bad check-floorplan-hops-bad xcheck-bad
+
 # Summarize for the runner
 for name in "${failures[@]+"${failures[@]}"}"; do
   echo "ci: failed step ${name}"
