@@ -306,7 +306,34 @@ module gsf_tb_memory (
     return is_release(first.opcode) == is_release(second.opcode);
   endfunction
 
+  function automatic void check_passed(int port, request_t request);
+    int key;
+    key = port * 65536 + int'(request.tag);
+    if (!passed_by_error.exists(key)) begin
+      return;
+    end
+    if (!request.result[94]) begin
+      report_error($sformatf("%s (accepted %0d, flags %b) was passed by %s but never parked",
+                             request_text(request), request.accept_cycle, request.result[95:88],
+                             passed_by_error[key]));
+    end
+    passed_by_error.delete(key);
+  endfunction
+
+  // Let a request with the uncorrectable error result pass parked ones, and check at their results that they parked
+  function automatic void order_fault(int port, request_t request, request_t earlier);
+    if (request.result[91]) begin
+      passed_by_error[port * 65536 + int'(earlier.tag)] = $sformatf("%s (accepted %0d, uncorrectable error)",
+                                                                    request_text(request), request.accept_cycle);
+      return;
+    end
+    report_error($sformatf("%s (accepted %0d, flags %b) took effect before the earlier %s (accepted %0d)",
+                           request_text(request), request.accept_cycle, request.result[95:88],
+                           request_text(earlier), earlier.accept_cycle));
+  endfunction
+
   function automatic void check_order(int port, request_t request);
+    check_passed(port, request);
     if (request.result[95]) begin
       return;
     end
@@ -314,18 +341,14 @@ module gsf_tb_memory (
       foreach (host_table[tag]) begin
         if (sector_of(host_table[tag].addr) == sector_of(request.addr) && same_queue(host_table[tag], request) &&
             host_table[tag].accept_cycle < request.accept_cycle) begin
-          report_error($sformatf("%s (accepted %0d, flags %b) took effect before the earlier %s (accepted %0d)",
-                                 request_text(request), request.accept_cycle, request.result[95:88],
-                                 request_text(host_table[tag]), host_table[tag].accept_cycle));
+          order_fault(0, request, host_table[tag]);
         end
       end
     end else begin
       foreach (device_table[tag]) begin
         if (sector_of(device_table[tag].addr) == sector_of(request.addr) &&
             device_table[tag].accept_cycle < request.accept_cycle) begin
-          report_error($sformatf("%s (accepted %0d, flags %b) took effect before the earlier %s (accepted %0d)",
-                                 request_text(request), request.accept_cycle, request.result[95:88],
-                                 request_text(device_table[tag]), device_table[tag].accept_cycle));
+          order_fault(1, request, device_table[tag]);
         end
       end
     end

@@ -139,6 +139,10 @@ package gsf_tb_pkg;
   // Outstanding requests by port and tag
   request_t host_table[bit [15:0]];
   request_t device_table[bit [15:0]];
+
+  // Open requests passed by a new request with the uncorrectable error result, by port and tag
+  string passed_by_error[int];
+
   request_t finished[$];
   request_t script_requests[2][int];
   int host_requests_open;
@@ -404,6 +408,7 @@ package gsf_tb_pkg;
     end
     host_table.delete();
     device_table.delete();
+    passed_by_error.delete();
     host_requests_open = 0;
   endfunction
 

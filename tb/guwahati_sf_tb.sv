@@ -2117,8 +2117,228 @@ module guwahati_sf_tb;
     quiet(2000);
   endtask
 
+  // First BISnp since a mark, by host, opcode and address
+  function automatic int find_snoop(int mark, int host, bit [1:0] opcode, line_t addr);
+    foreach (snoops[index]) begin
+      if (index >= mark && snoops[index].host == host && snoops[index].opcode == opcode && snoops[index].addr == addr) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A new device write that finds a parity error while a chain is parked on its sector takes the uncorrectable error
+  // result at once. The bad write is a release of another sector of the set, so the head's replay is still held.
+  task automatic parity_ahead_of_chain();
+    request_t request;
+    request_t head;
+    request_t chain[3];
+    request_t late;
+    int head_id;
+    int ids[3];
+    int mark;
+    line_t own;
+    line_t other;
+    bit [31:0] count_before;
+    string what;
+
+    what = "new device write over a parity error ahead of a chain";
+    $display("cycle %0d: %s", cycle, what);
+    own = test_line(2, 8'h7C, 17'h00370, 0);
+    other = test_line(2, 8'h7C, 17'h00371, 0);
+    read_register(REG_UE_COUNT, count_before);
+
+    // Put the other sector in way 0 and the chain's sector in way 1
+    host_step(0, u_hosts.OP_RD_S, other, request);
+    host_step(0, u_hosts.OP_RD_S, other | 1, request);
+    host_step(1, u_hosts.OP_RD_E, own, request);
+    expect_flags(request, GRANT_E, 0, 0, 0, {what, ": owner's read"});
+    quiet(2000);
+
+    // Hold the head's BISnp and park requests of both ports behind it
+    u_hosts.hold_bisnp = 1;
+    mark = snoop_next;
+    head_id = u_device.post(DRD[1:0], own);
+    wait_accepted({what, ": head"});
+    idle_cycles(4);
+    ids[0] = u_device.post(DWR[1:0], own | 2);
+    idle_cycles(2);
+    ids[1] = u_hosts.post(3, u_hosts.OP_RD_S, own | 3);
+    idle_cycles(2);
+    ids[2] = u_device.post(DRD[1:0], own | 1);
+    wait_accepted({what, ": chain"});
+    idle_cycles(20);
+
+    // Corrupt way 0 through a release of the other sector, then send the new device write
+    write_register(REG_CONTROL, 32'h0000_002F);
+    host_step(0, u_hosts.OP_RELEASE, other | 1, request);
+    if (request.result[91]) begin
+      report_error($sformatf("%s: the release that stored the bad way reports the error", what));
+    end
+    device_step(DWR[1:0], own | 3, late);
+    if (!late.result[91] || late.result[95:94] != 0 || late.result[92] || late.result[90:88] != 0) begin
+      report_error($sformatf("%s: %s flags %b, expected the uncorrectable error at once", what, request_text(late),
+                             late.result[95:88]));
+    end
+    if (u_device.idle() && device_table.size() != 3) begin
+      report_error($sformatf("%s: %0d device requests open after the new write, expected the 3 parked ones", what,
+                             device_table.size()));
+    end
+
+    // Let the chain go
+    u_hosts.hold_bisnp = 0;
+    wait_device(head_id, head);
+    wait_device(ids[0], chain[0]);
+    wait_host(ids[1], chain[1]);
+    wait_device(ids[2], chain[2]);
+    quiet(4000);
+    expect_flags(head, GRANT_NONE, 1, 1, 0, {what, ": head DRD"});
+    expect_flags(chain[0], GRANT_NONE, chain[0].result[93], 1, 0, {what, ": parked DWR"});
+    expect_flags(chain[2], GRANT_NONE, chain[2].result[93], 1, 0, {what, ": parked DRD"});
+    if (!(late.result_cycle < head.result_cycle && head.result_cycle < chain[0].result_cycle &&
+          chain[0].result_cycle < chain[2].result_cycle)) begin
+      report_error($sformatf("%s: device results at %0d (new write), %0d, %0d and %0d", what, late.result_cycle,
+                             head.result_cycle, chain[0].result_cycle, chain[2].result_cycle));
+    end
+    for (int host = 0; host < 4; host++) begin
+      expect_snoop(mark, host, BISNP_INV_BLK, sector_of(other), {what, ": recall of the bad way"});
+    end
+    expect_register(REG_UE_COUNT, 32'hFFFF_FFFF, count_before + 1, {what, ": UE_COUNT"});
+    write_register(REG_CONTROL, 32'h0000_000F);
+    for (int host = 0; host < 4; host++) begin
+      release_all(host);
+    end
+    quiet(2000);
+  endtask
+
+  // A chain V, W, P, Q parked behind a device read. V's replay starts its own recall, so W parks again behind it,
+  // and a release of another sector of the set stores the bad way between the replays of W and P. P then keeps its
+  // entry for the parity recall, and Q, behind P, must still wait for W. The head's line is released while its
+  // BISnp is held, so the head's replay lowers nothing and the injection is left for the release.
+  task automatic parity_behind_reparked(int offset);
+    request_t request;
+    request_t head;
+    request_t chain[4];
+    request_t release_request;
+    int head_id;
+    int ids[4];
+    int release_id;
+    int mark;
+    int head_snoop;
+    longint start;
+    longint anchor;
+    int found;
+    line_t own;
+    line_t other;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    string what;
+    string finder;
+
+    what = $sformatf("parity behind a chain parked again, offset %0d", offset);
+    own = test_line(2, 8'h80 + 8'(offset), 17'h00380, 0);
+    other = test_line(2, 8'h80 + 8'(offset), 17'h00381, 0);
+    read_register(REG_UE_COUNT, count_before);
+
+    // Put the other sector in way 0, and give host 1 line 0 in E and line 2 in S
+    host_step(0, u_hosts.OP_RD_S, other, request);
+    host_step(0, u_hosts.OP_RD_S, other | 1, request);
+    host_step(1, u_hosts.OP_RD_E, own, request);
+    host_step(1, u_hosts.OP_RD_S, own | 2, request);
+    quiet(2000);
+
+    // Park the chain behind a device read of line 0
+    u_hosts.hold_bisnp = 1;
+    u_hosts.snoop_delay_min = 30;
+    u_hosts.snoop_delay_max = 30;
+    mark = snoop_next;
+    head_id = u_device.post(DRD[1:0], own);
+    wait_accepted({what, ": head"});
+    idle_cycles(4);
+    ids[0] = u_hosts.post(2, u_hosts.OP_RD_E, own | 1);
+    idle_cycles(2);
+    ids[1] = u_device.post(DRD[1:0], own | 3);
+    idle_cycles(2);
+    ids[2] = u_hosts.post(3, u_hosts.OP_RD_S, own | 3);
+    idle_cycles(2);
+    ids[3] = u_device.post(DRD[1:0], own | 1);
+    wait_accepted({what, ": chain"});
+    idle_cycles(20);
+
+    // Release line 0 under the held BISnp, then arm the injection
+    host_step(1, u_hosts.OP_RELEASE, own, request);
+    idle_cycles(10);
+    write_register(REG_CONTROL, 32'h0000_002F);
+    u_hosts.hold_bisnp = 0;
+
+    // Answer V's recall late, and send the release some cycles after the head's BIRsp
+    head_snoop = -1;
+    start = cycle;
+    while (head_snoop < 0 || !snoops[head_snoop].answered) begin
+      @(posedge clk);
+      head_snoop = find_snoop(mark, 1, BISNP_DATA, own);
+      if (cycle > start + 2000) begin
+        report_error($sformatf("%s: head's BISnp not answered", what));
+        break;
+      end
+    end
+    u_hosts.slow_host = 1;
+    u_hosts.slow_delay = 300;
+    anchor = head_snoop >= 0 ? snoops[head_snoop].answer_cycle : cycle;
+    while (cycle < anchor + offset) begin
+      @(posedge clk);
+    end
+    release_id = u_hosts.post(0, u_hosts.OP_RELEASE, other | 1);
+
+    wait_device(head_id, head);
+    wait_host(ids[0], chain[0]);
+    wait_device(ids[1], chain[1]);
+    wait_host(ids[2], chain[2]);
+    wait_device(ids[3], chain[3]);
+    wait_host(release_id, release_request);
+    quiet(4000);
+    u_hosts.slow_host = -1;
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+
+    // Report who found the error, and check one recall of the bad way
+    found = release_request.result[91] + head.result[91];
+    finder = "";
+    foreach (chain[index]) begin
+      found += chain[index].result[91];
+      if (chain[index].result[91]) begin
+        finder = {finder, " ", request_text(chain[index])};
+      end
+    end
+    $display("cycle %0d: %s, error found by%s", cycle, what, finder == "" ? " no chain request" : finder);
+    read_register(REG_UE_COUNT, count_after);
+    if (count_after != count_before + 32'(found) || found == 0) begin
+      report_error($sformatf("%s: UE_COUNT went from %0d to %0d with %0d error results", what, count_before,
+                             count_after, found));
+    end
+    for (int host = 0; host < 4; host++) begin
+      if (count_snoops(mark, host, BISNP_INV_BLK, sector_of(other)) > 1) begin
+        report_error($sformatf("%s: more than one recall of the bad way to host %0d", what, host));
+      end
+    end
+
+    // Device results of the sector leave in acceptance order unless a later one found the error
+    if (!(head.result_cycle < chain[1].result_cycle &&
+          (chain[1].result_cycle < chain[3].result_cycle || chain[3].result[91]))) begin
+      report_error($sformatf("%s: device results at %0d, %0d and %0d, expected in acceptance order", what,
+                             head.result_cycle, chain[1].result_cycle, chain[3].result_cycle));
+    end
+    write_register(REG_CONTROL, 32'h0000_000F);
+    for (int host = 0; host < 4; host++) begin
+      release_all(host);
+    end
+    quiet(2000);
+  endtask
+
   task automatic run_parity();
     request_t request;
+    int chain_offset_first;
+    int chain_offset_last;
     int mark;
     line_t line;
     line_t other;
@@ -2304,6 +2524,16 @@ module guwahati_sf_tb;
     for (int offset = 0; offset < 6; offset++) begin
       parity_in_park_chain(0, 8 * offset);
       parity_in_park_chain(1, 8 * offset);
+    end
+    parity_ahead_of_chain();
+    if (!$value$plusargs("chain_first=%d", chain_offset_first)) begin
+      chain_offset_first = 0;
+    end
+    if (!$value$plusargs("chain_last=%d", chain_offset_last)) begin
+      chain_offset_last = 24;
+    end
+    for (int offset = chain_offset_first; offset <= chain_offset_last; offset++) begin
+      parity_behind_reparked(offset);
     end
 
     // A core reset clears the count and the log
