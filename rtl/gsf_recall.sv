@@ -151,13 +151,18 @@ module gsf_recall
   logic [RQ_DEPTH-1:0]      free_now;
   logic [RQ_DEPTH-1:0]      decided;
   logic [3:0]               blocker_left;
+  logic [RQ_DEPTH-1:0]      request_left;
 
+  // A request served or dropped while its entry stays for a victim or parity
+  // recall leaves its sector's park chain without freeing the entry
   always_comb begin
     for (int i = 0; i < RQ_DEPTH; i++) begin
-      free_now[i] = state[i] == FREE;
-      decided[i]  = 1'b0;
+      free_now[i]     = state[i] == FREE;
+      decided[i]      = 1'b0;
+      request_left[i] = 1'b0;
       for (int k = 0; k < 4; k++) begin
-        decided[i] = decided[i] | (action[k].valid & (action[k].entry == ENTRY_W'(i)));
+        decided[i]      = decided[i] | (action[k].valid & (action[k].entry == ENTRY_W'(i)));
+        request_left[i] = request_left[i] | (action[k].valid & (action[k].entry == ENTRY_W'(i)) & ~action[k].free & ~action[k].request);
       end
     end
     for (int k = 0; k < 4; k++) begin
@@ -321,7 +326,7 @@ module gsf_recall
         // ahead leaves, take over its own entry ahead, so that the replay
         // still finds the older requests parked on the sector.
         wait_on[i] <= wait_on[i] & ~free_now & ~decided;
-        if (free_now[INDEX_W'(ahead[i])]) begin
+        if (free_now[INDEX_W'(ahead[i])] | request_left[INDEX_W'(ahead[i])]) begin
           ahead[i]       <= ahead[INDEX_W'(ahead[i])];
           ahead_valid[i] <= ahead_valid[i] & ahead_valid[INDEX_W'(ahead[i])];
         end
@@ -336,9 +341,9 @@ module gsf_recall
             recall_held[i]      <= action[k].recall & action[k].request;
             has_request[i]      <= action[k].request;
 
-            // A leaving entry keeps its entry ahead for a request that
-            // parks behind it in the same few cycles
-            if (~action[k].free) begin
+            // An entry whose request leaves keeps its entry ahead for a
+            // request that parks behind it in the same few cycles
+            if (action[k].request) begin
               ahead_valid[i] <= 1'b0;
             end
             if (action[k].free) begin
