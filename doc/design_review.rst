@@ -309,14 +309,13 @@ Cases found in the RTL after the reviews, by its tests or by reading it.
        the other sector, so Q's replay no longer sees W and takes effect
        before it.
      - major
-     - None in the RTL yet, because no test reaches the case at the ports.
-       The planned fix is in the recall queue: when the entry ahead of a
+     - Fixed in the recall queue (commit 9695a4c). When the entry ahead of a
        request keeps its entry for a victim or parity recall, the request
        takes over that entry's own entry ahead at once, as it does when the
        entry is freed, and such an entry keeps its entry ahead until it is
        freed.
-     - * test=parity, parity in a park chain (error in the chain's own
-         sector and in another sector, six offsets), which passes and does
-         not reach the case, because the first replay behind the head always
-         finds the error
-       * Listed among the testbench's known misses
+     - * test=parity, parity behind a request parked again (offsets 0 to
+         24), which failed at offsets 12 to 17 on every seed before the fix
+       * test=parity, parity in a park chain (error in the chain's own
+         sector and in another sector, six offsets)
+       * Run F5, every run on seeds 1 to 8 from zero and random start values
