@@ -253,3 +253,14 @@ in this folder.
      - 55,216 synthesized
      - not applicable
      - Assertions from random start values
+   * - F5
+     - 9695a4c
+     - function checks, synthesis and equivalence
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 55,553 synthesized
+     - not applicable
+     - Parity error behind a request parked again
