@@ -264,3 +264,25 @@ in this folder.
      - 55,553 synthesized
      - not applicable
      - Parity error behind a request parked again
+   * - S4
+     - 59fa675
+     - GDS and whole sign-off
+     - +17.6
+     - 0.0
+     - +9.8
+     - none
+     - none beyond a stock block's
+     - 63,078
+     - 51.9% start, 61% final
+     - Whole sign-off runs S4 and S5
+   * - S5
+     - 9695a4c
+     - GDS and whole sign-off
+     - +17.2
+     - 0.0
+     - +9.7
+     - none
+     - none beyond a stock block's
+     - 62,851
+     - 51.9% start, 61% final
+     - Whole sign-off runs S4 and S5
