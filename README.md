@@ -10,55 +10,68 @@ fakeram_256x64 macros, and a region summary mirrored in two more macros
 tracks whole 4 KB regions that one host has streamed. The block is one flat
 ASAP7 level, `guwahati_sf`, at 900 MHz with ten macros.
 
-![Layout of run R5 (commit efa0933), cells by unit](doc/figures/layout_r5_units.png)
+![Final layout of run S5 (commit 9695a4c), cells by unit](doc/figures/layout_s5_units.png)
 
-The picture is the final layout of run R5 at RTL commit efa0933, drawn from
-its DEF by `make picture`: the ten macros in two rows against the north and
+The picture is the final layout of run S5 at commit 9695a4c, drawn from its
+DEF by `make picture`: the ten macros in two rows against the north and
 south edges with their instance names, and every standard cell in the colour
 of its unit, with the clock tree and the repair buffers apart. The bank logic
 fills the channels between each pair of macros, the port registers sit at the
 west edge and the result queues at the east edge, and the recall queue
 stretches along the spine between the intake and the four banks.
-[doc/figures/layout_r5_routed.png](doc/figures/layout_r5_routed.png), drawn
-by `make routed-picture` from the GDS, shows the routed signal layers.
+[doc/figures/layout_s5_routed.png](doc/figures/layout_s5_routed.png), drawn
+by `make routed-picture` from the GDS of the same run, shows the routed
+signal layers.
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off run S3 on the routed
-design of commit efa0933 passed 27 checks in both modes at every corner and
+The design is **not signed off**. The whole sign-off run S5 on the routed
+design of commit 9695a4c passed 27 checks in both modes at every corner and
 failed one: the mutation check caught 25 of 30 mutants over all modules,
-against a bar of 26. Every figure below is from run R4 (layout) and S3
-(sign-off) unless another run is named.
+against a bar of 26, because the park-chain fix of that commit moved the
+draw. Every figure below is from run S5 unless another run is named.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | +15.2 ps (extracted, sign-off; macro paths are estimates on a typical view) | S3, efa0933 |
-| Port register skew | within 30 ps of the mean | 6.4 ps at SS | S3, efa0933 |
-| Hold at FF | at least 0 | +9.4 ps (extracted, sign-off) | S3, efa0933 |
-| Uncontended latency | at most 7 cycles | 6 cycles, largest of 7 uncontended requests in the sustained run's histogram | S3, efa0933 |
-| Sustained workload | at least 1.6 lookups a cycle | 1.709 | S3, efa0933 |
-| SLVT share | at most 32% of instances | 14.7% | R4, efa0933 |
-| Static IR drop, 3 mW a macro | at most 2% per rail | 1.93% on VDD and 1.95% on VSS; at a macro's pins at most 1.69% (u_region.u_mirror0, VSS) | S3, efa0933 |
-| Starting utilization | 52% | 51.9% (60% after routing and fill) | R4, efa0933 |
-| Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 61,954 standard cells after detailed placement; 69,205 in the final layout with the clock tree and hold buffers | R4, efa0933 |
-| Outline | 1.25:1, long west to east | core 191.376 by 153.36 um (1.25:1), die 195.696 by 157.68 um | R4, efa0933 |
-| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing or after the repairs, no router marker | R5, efa0933 |
-| DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S3, efa0933 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S3, efa0933 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 17 of 20 | S3, efa0933 |
-| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF, GDS and every hand-off view | R4, efa0933 |
+| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | +17.2 ps (extracted, sign-off; macro paths are estimates on a typical view) | S5, 9695a4c |
+| Port register skew | within 30 ps of the mean | 10.5 ps | S5, 9695a4c |
+| Hold at FF | at least 0 | +9.7 ps (extracted, sign-off) | S5, 9695a4c |
+| Uncontended latency | at most 7 cycles | 7 cycles, largest of 2,424 uncontended requests out of 24,056 in the sustained run | S5, 9695a4c |
+| Sustained workload | at least 1.6 lookups a cycle | 1.709; 1.684 to 1.715 over seeds 1 to 8 (run W1) | S5, 9695a4c |
+| SLVT share | at most 32% of instances | 13.6% | S5, 9695a4c |
+| Static IR drop, 3 mW a macro | at most 2% per rail | 1.98% on the worst rail; at a macro's pins at most 1.73% (u_region.u_mirror0, VSS) | S5, 9695a4c |
+| Starting utilization | 52% | 51.9% (61% after routing and fill) | S5, 9695a4c |
+| Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 62,851 standard cells after detailed placement; the final layout adds the clock tree and hold buffers | S5, 9695a4c |
+| Outline | frozen: core 191.376 by 153.36 um, die 195.696 by 157.68 um | as frozen, die 30,857 um2 | S5, 9695a4c |
+| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing, after the repairs or after the ECO, no router marker | S5, 9695a4c |
+| DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S5, 9695a4c |
+| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S5, 9695a4c |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 18 of 20 | S5, 9695a4c |
+| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF, GDS and every hand-off view | S5, 9695a4c |
 
-Runs are described in [runs/runs.rst](runs/runs.rst) with a record of each.
+Runs are described in [runs/runs.rst](runs/runs.rst) with a record of each,
+and S4 and S5 in [runs/s4-s5-signoff.rst](runs/s4-s5-signoff.rst) with the
+five worst setup and hold paths.
 
-## Proposed freeze
+## Frozen design
 
-The outline proposed for RTL freeze is the one of run R4: core 191.376 by
-153.36 um inside a die of 195.696 by 157.68 um, with a die margin of
-2.16 um. It comes from the 55,206 synthesized cells of commit efa0933
-(8,210 um2) and the 7,022 um2 of the ten macros at the starting utilization
-of 52% (51.9% after the core is snapped to the site and row grid), at an
-aspect of 1.25. The RTL proposed for freeze is commit efa0933, with the
-recall queue at 14 entries.
+The outline is frozen: core 191.376 by 153.36 um inside a die of 195.696 by
+157.68 um, with a die margin of 2.16 um. The flow takes these numbers as
+settings, and the floorplan check fails on any other outline. They come from
+the 8,210 um2 of cells synthesized at commit efa0933 and the 7,022 um2 of
+the ten macros at the starting utilization of 52%, at an aspect of 1.25, as
+the plan derives. The RTL is frozen at efa0933 with the recall queue at 14
+entries. Since then it changed twice, each for a failing test: the
+assertions wait for the first core reset (run F4), and the recall queue keeps
+the order of a park chain when a request leaves its entry for a parity or
+victim recall (run F5, commit 9695a4c).
+
+## Release 1.0
+
+Release 1.0 is commit 9695a4c, the design of run S5, released from the best
+routed database although it is **not signed off**. `signoff run --release`
+was not run, since the design does not pass. The release record is
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 ## What is closed and what is open
 
@@ -68,32 +81,34 @@ Closed:
   RTL with all four banks, both mirrors, the tracker, the recall queue of 14
   entries, both result ports, the ring and the scan ports.
 - The testbench with its twelve runs, written from the specification, with
-  coverage in CI.
-- The flow from synthesis to GDS: clock gates inserted by synthesis, scan
-  swap and 17 chains stitched by location, floorplan, pins, power grid to
-  M9, placement, clock trees, routing, the scripted ECO stage, fill, the GDS
-  merge and the hand-off views (GDS, LEF, Liberty at SS and FF, the netlist
-  with and without taps and fill, sign-off's SPEF and SDC of both modes at
-  each corner, and the pin order), each read back by an open tool
-  (`make handoff`).
+  coverage in CI; every run passes on seeds 1 to 8 from zero and from random
+  start values with the RTL assertions on (run F5).
+- The flow from synthesis to GDS with the frozen outline as settings, global
+  routing without congestion (the recall queue's cells padded in global
+  placement, run R5), route gates that stop on any congested gcell or router
+  marker, the scripted ECO stage, fill, the GDS merge and the hand-off views
+  (GDS, LEF, Liberty at SS and FF, the netlist with and without taps and fill,
+  sign-off's SPEF and SDC of both modes at each corner, and the pin order),
+  each read back by an open tool (`make handoff`).
 - The project's own scripts on the final design: the scan shift through every
-  chain of the final netlist, the four-state reset check, the clock report
-  (macros lead the registers by at least 37.8 ps at FF; port registers within
-  6.1 ps of the mean), the macro IR figures, the latency histogram and the
-  pin order.
+  chain of the final netlist, the four-state reset check, the macro IR
+  figures, the latency histogram and the pin order.
 
-Open (each also in [signoff/pending](signoff/pending) with its figure):
-- Mutants: 25 of 30 caught over all modules against 26 after the park-chain
-  fix ([runs/s3-signoff.rst](runs/s3-signoff.rst)). Three survivors in the
-  recall queue and bank 1 are new and need a directed test, such as a request
-  retried out of the middle of a park chain.
+Open, each also in [signoff/pending](signoff/pending) with its figure:
+- Mutants: 25 of 30 over all modules against 26 (18 of 20 in control). The
+  park-chain fix moved the draw, and two survivors lie in its new term for
+  one bank and entry, which the parity step reaches only in bank 2. The same
+  bench caught 27 of 30 on the RTL before the fix (run S4).
+- Clock report: a macro's clock pins lead the register mean by 34.6 ps at
+  the fast corner, against the plan's 35 ps. Sign-off's hold check passes.
 
-Known weaknesses, listed in [tb/README.rst](tb/README.rst): with registers
-started at random values the RTL assertions can fire at the first clock edge,
-a parked request whose replay finds a parity error can let the request behind
-it pass older parked requests, forced writes and region-entry parity errors
-cannot be injected from the ports, and the macro's timing and power views are
-typical only, so every figure on a macro path is an estimate.
+Known weaknesses, listed in [tb/README.rst](tb/README.rst) and the run
+records: the IR margin of S5 (1.98% against 2%) rests on the clock tree of
+that run, and run S4 failed at 2.52% where clock buffers sat in the top rows
+of the bank channels, whose rails are fed from one side; forced writes and
+region-entry parity errors cannot be injected from the ports; and the
+macro's timing and power views are typical only, so every figure on a macro
+path is an estimate.
 
 ## Building and testing
 
@@ -104,8 +119,9 @@ The test command is:
 It runs the reference model's tests, the sign-off command's lock, design,
 bench, mutation and coverage checks, the flow through global placement with
 its checks, the equivalence of that netlist with the RTL, the early sign-off on
-the placed design, the floorplan check and the four-state reset check, and
-ends with a line of passed and failed steps. `.ci/run` installs what it uses
+the placed design, the floorplan check, the four-state reset check and the
+bad inputs that each of the project's own checks must refuse, and ends with
+a line of passed and failed steps. `.ci/run` installs what it uses
 and calls it.
 
 Other targets:
@@ -114,11 +130,14 @@ Other targets:
 |---|---|
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, pins, power grid, scan, placement |
-| `make cts`, `make route`, `make eco`, `make finish`, `make gds` | back end, each stage saved as a database and DEF |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make finish`, `make gds` | back end, each stage saved as a database and DEF |
 | `make handoff` | GDS, LEF, Liberty per corner, both netlists, SPEF and SDC, each read back; it needs a whole sign-off run, and `KEEP_FINAL=1` takes the final layout and that run as they stand |
 | `make handoff-bad` | the bad inputs that every read-back and the withdrawn-shape check must refuse |
 | `make doc-tables` | the generated tables of the documents, from the final layout and the sign-off run (`DOC_RUN` names the run) |
-| `make signoff` | the whole level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 20 minutes to GDS and 40 for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 15 minutes to GDS and an hour for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make picture`, `make routed-picture` | the layout picture by unit from the final DEF, and the routed view from the GDS |
+| `make worst-paths WORST_RUN=build/signoff/full` | the five worst setup and hold paths of a sign-off run, as a table for a run record |
+| `make bench-starts` | every bench run with the RTL assertions on, from zero and random start values on seeds 1 to 8 |
 | `make model` | the two protocol models (about seven minutes, outside CI) |
 | `make bench` | the twelve testbench runs |
 | `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation |
