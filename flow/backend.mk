@@ -182,11 +182,15 @@ worst-paths-bad:
 clock-report:
 	$(CLOCK_REPORT) --odb $(FLOW)/6_final.odb --extracted --out $(REPORTS)/6_final_clock.json
 
-# A placed database has no tree, so no macro leads the registers
+# A placed database has no tree, so no macro leads the registers, and the
+# final one must fail a window that ends under its lead
 clock-report-bad:
 	@if $(CLOCK_REPORT) --odb $(FLOW)/3_3_detail_place.odb --out $(REPORTS)/clock_bad.json; then \
 	  echo "clock-report-bad: a database without a tree passed"; exit 1; \
 	else echo "clock-report-bad: the database without a tree failed as it must"; fi
+	@if $(CLOCK_REPORT) --odb $(FLOW)/6_final.odb --extracted --max-macro-lead 40 --out $(REPORTS)/clock_bad_window.json; then \
+	  echo "clock-report-bad: a lead over the window passed"; exit 1; \
+	else echo "clock-report-bad: the lead over the window failed as it must"; fi
 
 # Pin order per edge, held to the plan
 pin-order: $(HANDOFF)/$(DESIGN)_pins.csv

@@ -72,18 +72,21 @@ proc clock_arrival {pin} {
 }
 
 # Hang each macro on the register tree ahead of the registers
-# The macro inputs need their 35 ps of hold at the fast corner, where the tree
-# is fastest, so the lead is set there at 40 ps. It comes to about 75 ps at
-# the slow corner, which the read cycle gains and the macro inputs lose. Each
+# The macro inputs need a lead of at least 37 ps at the fast corner, where the
+# tree is fastest, so the lead is set there at 46 ps. Routed, the least lead
+# has come out from 5 ps under this estimate (run S5) to 9 ps over it (run
+# R6). The lead is about 1.6 times larger at the slow corner, which the read
+# cycle gains and the macro inputs lose. Each
 # macro gets a buffer beside its clock pin, driven by a relay that stands at
 # the nearest load of an upper tree net, so that the long wire to the macro
 # loads neither the tree nor the other macros. Leaf nets are no candidates,
 # because they arrive with the registers themselves.
-set macro_lead 40.0
+set macro_lead 46.0
 set macro_buffer BUFx12f_ASAP7_75t_L
 set macro_buffer_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set relay_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set search_radius 120.0
+set relay_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set search_radius 160.0
+set early_feed_gap 30.0
 set target [expr {$register_mean - $macro_lead}]
 
 set upper_nets {}
@@ -128,25 +131,37 @@ foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
 
     # Keep the upper nets that pass near the pin early enough
+    # A net that arrives well ahead of the target also offers its farther
+    # loads, because a relay there adds the wire that the nearest one lacks.
+    # The root net's nearest load is often another macro's relay, from where
+    # the far macros of the north row were clocked 70 to 80 ps early.
     set feeds {}
     foreach net $upper_nets {
-        set gap [expr {$search_radius * $dbu}]
-        set nearest ""
+        set near {}
         foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
             lassign [$load getAvgXY] found x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $gap} {
-                set gap $distance
-                set nearest $load
+            if {$distance < $search_radius * $dbu} {
+                lappend near [list $distance $x $y $load]
             }
         }
-        if {$nearest eq ""} {
+        if {![llength $near]} {
             continue
         }
+        set near [lsort -integer -index 0 $near]
+        set nearest [lindex $near 0 3]
         set arrival [clock_arrival [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]]
-        if {$arrival ne "" && $arrival < $target} {
-            lassign [$nearest getAvgXY] found x y
-            lappend feeds [list $net $x $y]
+        if {$arrival eq "" || $arrival >= $target} {
+            continue
+        }
+        if {$arrival >= $target - $early_feed_gap} {
+            set near [lrange $near 0 0]
+        }
+        foreach entry $near {
+            lappend feeds [list $net [lindex $entry 1] [lindex $entry 2]]
         }
     }
     if {![llength $feeds]} {
@@ -177,9 +192,10 @@ foreach iterm $macro_clock_pins {
 }
 
 # Choose each macro's feed and buffer size
-# The second pass sees every relay in its legal place and every macro on the
-# tree, which slow the feeds that they share.
-foreach pass {first second} {
+# The later passes see every relay in its legal place and every macro on the
+# tree, which slow the feeds that they share. A macro chosen early in the
+# second pass could still be slowed by those chosen after it.
+foreach pass {first second third} {
     foreach item $macro_feeds {
         lassign $item name buffer relay feeds
         unset_dont_touch [get_cells [list [$relay getName] [$buffer getName]]]

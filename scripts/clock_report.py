@@ -12,12 +12,15 @@ behind data inputs and ahead of outputs) and the other registers. For each
 group and corner it prints the insertion delay (midway between the early and
 late arrival, as the port budgets count it), its spread, and how far the
 group lies from the mean of all registers. Macros must lead the registers of
-clk by at least --min-macro-lead ps at every corner.
+clk by at least --min-macro-lead ps at every corner, and by at most
+--max-macro-lead ps at the fast corner, where the tree is fastest and the
+plan sets the window.
 
 The script fails when the layout run fails, when the run gives no clock pins
-or a group is empty, and when a macro leads by less than the minimum. On a
-database without a clock tree every pin is at 0 ps, so no macro leads: make
-clock-report-bad runs it on the placed database and must see it fail.
+or a group is empty, and when a macro leads by less than the minimum or more
+than the maximum. On a database without a clock tree every pin is at 0 ps, so
+no macro leads: make clock-report-bad runs it on the placed database, and on
+the final one with a maximum under its lead, and must see both fail.
 """
 
 import argparse
@@ -184,7 +187,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--layout", required=True, help="command that runs a Tcl script in the layout tool")
     parser.add_argument("--extracted", action="store_true", help="extract the routed wires instead of estimating")
-    parser.add_argument("--min-macro-lead", type=float, default=35.0, help="least lead of the macros on clk, in ps")
+    parser.add_argument("--min-macro-lead", type=float, default=37.0, help="least lead of the macros on clk, in ps")
+    parser.add_argument("--max-macro-lead", type=float, default=60.0, help="largest lead of the macros on clk at fast, in ps")
     parser.add_argument("--out", help="JSON file of the figures")
     args = parser.parse_args()
 
@@ -217,6 +221,11 @@ def main():
         if row["least_lead_ps"] < args.min_macro_lead:
             faults.append(f"a macro leads by only {row['least_lead_ps']:.1f} ps at {row['corner']}, "
                           f"under {args.min_macro_lead:.1f} ps")
+        if row["corner"] == "fast":
+            print(f"clock_report: macros lead the registers by at most {row['farthest_from_mean_ps']:.1f} ps at fast")
+            if row["farthest_from_mean_ps"] > args.max_macro_lead:
+                faults.append(f"a macro leads by {row['farthest_from_mean_ps']:.1f} ps at fast, "
+                              f"over {args.max_macro_lead:.1f} ps")
 
     if args.out:
         pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
