@@ -807,6 +807,16 @@ gcells under the straps at a pitch of 5.4 um, and detailed placement refused
 the taps under bands of that pitch, so the pitch is 10.8 um. The rails carry
 little current, so the longer span between straps adds little drop.
 
+The rows between two macros of a row are fed only by the straps inside their
+channel. Where the nearest regular strap stands more than half a pitch from a
+channel's edge, the power grid script adds a strap pair 0.8 um inside that
+edge, so that the rails of the channel are fed from both sides. On the frozen
+floorplan this adds four pairs, at the west edge of the channels of banks 0
+and 2 (x 75.3 um), at both edges of the middle channel between the banks
+(x 108.0 and 123.1 um) and at the east edge of the channels of banks 1 and 3
+(x 155.8 um). Run S4 failed IR drop in the mouths of the bank channels, 8.7
+to 8.9 um from the only strap.
+
 The M6 to M8 vias use a cut pitch of 78 nm and the M8 to M9 vias 114 nm,
 because the default via arrays break the kit's V6 and V8 spacing rules. The
 static IR drop is judged against 2% per rail, with the current fed at the bump
@@ -819,8 +829,10 @@ Clock
 The ``clk`` trunk runs from the middle of the west edge along the spine to the
 east edge, with taps into each bank channel and to the west and east ends.
 Port registers are clocked within 30 ps of the mean clock arrival. The macros'
-clock pins hang on the register tree with a designed early arrival of 50 ps
-(allowed from 40 to 60 ps), chosen from the hold and read budgets below.
+clock pins hang on the register tree with a designed early arrival of 46 ps
+at the fast corner (at least 37 ps and at most 60 ps after routing), chosen
+from the hold and read budgets below. The same tree gives about 1.6 times
+that lead at the slow corner.
 ``ring_clk`` has its own tree, which reaches the ring node's input registers
 at the west end and its output registers at the east end. Flops and clock
 buffers are LVT, logic is LVT with SLVT on critical paths (at most 32% of
@@ -875,8 +887,9 @@ leaves (191.4 - 115.6) / 4 = 18.9 um for each of its four gaps.
 Read cycle
 ~~~~~~~~~~
 
-The read stage starts at the macro clock, which arrives 50 ps before the
-register clock, and ends at the capture flops of the way compare.
+The read stage starts at the macro clock, which arrives about 70 ps before
+the register clock at the slow corner, and ends at the capture flops of the
+way compare.
 
 .. list-table::
    :header-rows: 1
@@ -896,17 +909,17 @@ register clock, and ends at the capture flops of the way compare.
      - 16
    * - total
      - 641
-   * - available: 1,111 - 35 uncertainty + 50 early macro clock
-     - 1,126
+   * - available: 1,111 - 35 uncertainty + 70 early macro clock
+     - 1,146
    * - margin
-     - 485
+     - 505
 
 The margin leaves room for the region compare and the forwarding muxes, which
 share the stage.
 
 The intake stage loses the early arrival on the macro side. Its path from the
 port queues through decode, hash and arbitration to the macro's address and
-write data pins has 1,111 - 35 - 50 - 70 (macro setup, 50 x 1.40) = 956 ps,
+write data pins has 1,111 - 35 - 70 - 70 (macro setup, 50 x 1.40) = 936 ps,
 less the 5% derate on the path.
 
 Macro clock early arrival
@@ -917,10 +930,14 @@ constraints raise by 10% to 55 ps. Data leaves a flop on the register clock
 with a clock to output delay of at least 28 ps (SDFHx1 and DFFHQNx1, LVT, FF),
 or 26.6 ps after the 5% early derate. The hold check at the macro is met when
 E + 26.6 - 55 - 8 >= 0, with 8 ps of hold uncertainty, that is for an early
-arrival E of at least 37 ps. The design value of 50 ps leaves 13 ps, and hold
-repair covers the rest where wires are short. More early arrival would cost
-the intake stage its time and make the macro inputs harder to close, so 60 ps
-is the upper limit.
+arrival E of at least 37 ps. The design value of 46 ps leaves 9 ps for the
+difference between the tree's estimate and the routed clock, which has ranged
+from 5 ps under the estimate (run S5) to 9 ps over it (run R6), and hold
+repair covers the rest where wires are short. More early
+arrival would cost the intake stage its time and make the macro inputs harder
+to close, so 60 ps at the fast corner is the upper limit. The clock report of
+the final layout fails when a macro leads by less than 37 ps at either corner
+or by more than 60 ps at the fast corner.
 
 Macro derate
 ~~~~~~~~~~~~

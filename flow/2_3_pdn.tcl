@@ -29,6 +29,56 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# Feed the far side of each macro channel
+# Rows between two macros of a row get current only from the M5 straps inside
+# their channel. Where the nearest strap stands more than half a pitch from
+# the channel's edge, the rails there are fed from one side, and run S4 failed
+# IR drop in such channel mouths. A strap pair is added just inside that edge.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set macro_rows [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend macro_rows [$box yMin] [list [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box xMax]) / $dbu + $macro_halo}]]
+}
+set channel_straps {}
+dict for {row spans} $macro_rows {
+    set spans [lsort -real -index 0 $spans]
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+        set west [lindex $spans [expr {$i - 1}] 1]
+        set east [lindex $spans $i 0]
+        set inside {}
+        for {set x [expr {$core_x + $m5_strap_pitch / 2}]} {$x < $east} {set x [expr {$x + $m5_strap_pitch}]} {
+            if {$x > $west && $x + $pair_width < $east} {
+                lappend inside $x
+            }
+        }
+        if {![llength $inside]} {
+            continue
+        }
+        if {[lindex $inside 0] - $west > $m5_strap_pitch / 2} {
+            lappend channel_straps [expr {$west + $channel_strap_inset}]
+        }
+        if {$east - ([lindex $inside end] + $pair_width) > $m5_strap_pitch / 2} {
+            lappend channel_straps [expr {$east - $channel_strap_inset - $pair_width}]
+        }
+    }
+}
+set channel_straps [lsort -unique -real $channel_straps]
+foreach x $channel_straps {
+    set offset [expr {round(($x - $core_x) / $site_width) * $site_width}]
+    add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+        -offset $offset -number_of_straps 1
+}
+puts "pdn: [llength $channel_straps] channel strap pairs at [join [lmap x $channel_straps {format %.2f $x}] {, }] um"
+
 # Macro supply pins on M4 reach the M5 straps
 define_pdn_grid -name macros -macro -cells $::env(MACROS) -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
@@ -40,9 +90,6 @@ pdngen
 # Each strap reaches the rails through a via stack on every row, whose pads
 # take M3 and M4 tracks along the strap. Global routing overflowed only in
 # gcells under the straps, so the placer keeps the cells there sparse.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set core [$block getCoreArea]
 set strap_columns {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {

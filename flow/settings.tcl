@@ -23,6 +23,7 @@ set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 10.8
+set channel_strap_inset 0.8
 set strap_keepout_margin 0.27
 set strap_keepout_density 40
 set m6_strap_width 0.288
