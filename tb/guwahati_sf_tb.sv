@@ -2214,30 +2214,47 @@ module guwahati_sf_tb;
   // A chain V, W, P, Q parked behind a device read. V's replay starts its own recall, so W parks again behind it,
   // and a release of another sector of the set stores the bad way between the replays of W and P. P then keeps its
   // entry for the parity recall, and Q, behind P, must still wait for W. The head's line is released while its
-  // BISnp is held, so the head's replay lowers nothing and the injection is left for the release.
-  task automatic parity_behind_reparked(int offset);
+  // BISnp is held, so the head's replay lowers nothing and the injection is left for the release. P is a host 3
+  // RD_S, or a device read when device_middle is set, so that W, P and Q share the device queue. Fillers are device
+  // reads of a sector in the next bank, parked behind a held recall of their own. They hold recall queue entries
+  // while the chain is accepted, so the chain lands on other entries, which the BISnp tags show.
+  task automatic parity_behind_reparked(int bank, int fillers, bit device_middle, int offset);
     request_t request;
     request_t head;
     request_t chain[4];
     request_t release_request;
+    request_t filler_requests[$];
+    request_t device_order[$];
     int head_id;
     int ids[4];
+    int filler_ids[$];
     int release_id;
     int mark;
     int head_snoop;
+    int parity_snoop;
+    int head_entry;
+    int parity_entry;
     longint start;
     longint anchor;
     int found;
+    int tag;
     line_t own;
     line_t other;
+    line_t filler;
     bit [31:0] count_before;
     bit [31:0] count_after;
     string what;
     string finder;
 
-    what = $sformatf("parity behind a chain parked again, offset %0d", offset);
-    own = test_line(2, 8'h80 + 8'(offset), 17'h00380, 0);
-    other = test_line(2, 8'h80 + 8'(offset), 17'h00381, 0);
+    what = $sformatf("parity behind a chain parked again, bank %0d, %0d fillers%s, offset %0d", bank, fillers,
+                     device_middle ? ", device middle" : "", offset);
+    tag = 17'h00380;
+    if (bank != 2 || fillers != 0 || device_middle) begin
+      tag = 17'h003A0 + 32 * fillers + 4 * bank + (device_middle ? 2 : 0);
+    end
+    own = test_line(bank, 8'h80 + 8'(offset), tag, 0);
+    other = test_line(bank, 8'h80 + 8'(offset), tag + 1, 0);
+    filler = test_line((bank + 1) % 4, 8'hA0 + 8'(offset), tag, 0);
     read_register(REG_UE_COUNT, count_before);
 
     // Put the other sector in way 0, and give host 1 line 0 in E and line 2 in S
@@ -2245,13 +2262,23 @@ module guwahati_sf_tb;
     host_step(0, u_hosts.OP_RD_S, other | 1, request);
     host_step(1, u_hosts.OP_RD_E, own, request);
     host_step(1, u_hosts.OP_RD_S, own | 2, request);
+    if (fillers > 0) begin
+      host_step(1, u_hosts.OP_RD_E, filler, request);
+    end
     quiet(2000);
 
-    // Park the chain behind a device read of line 0
+    // Park the fillers behind a held recall of their own sector
     u_hosts.hold_bisnp = 1;
     u_hosts.snoop_delay_min = 30;
     u_hosts.snoop_delay_max = 30;
     mark = snoop_next;
+    for (int index = 0; index < fillers; index++) begin
+      filler_ids.push_back(u_device.post(DRD[1:0], filler | line_t'(index % 4)));
+      wait_accepted({what, ": filler"});
+      idle_cycles(2);
+    end
+
+    // Park the chain behind a device read of line 0
     head_id = u_device.post(DRD[1:0], own);
     wait_accepted({what, ": head"});
     idle_cycles(4);
@@ -2259,14 +2286,21 @@ module guwahati_sf_tb;
     idle_cycles(2);
     ids[1] = u_device.post(DRD[1:0], own | 3);
     idle_cycles(2);
-    ids[2] = u_hosts.post(3, u_hosts.OP_RD_S, own | 3);
+    if (device_middle) begin
+      ids[2] = u_device.post(DRD[1:0], own | 2);
+    end else begin
+      ids[2] = u_hosts.post(3, u_hosts.OP_RD_S, own | 3);
+    end
     idle_cycles(2);
     ids[3] = u_device.post(DRD[1:0], own | 1);
     wait_accepted({what, ": chain"});
     idle_cycles(20);
 
-    // Release line 0 under the held BISnp, then arm the injection
+    // Release line 0 and the filler line under the held BISnps, then arm the injection
     host_step(1, u_hosts.OP_RELEASE, own, request);
+    if (fillers > 0) begin
+      host_step(1, u_hosts.OP_RELEASE, filler, request);
+    end
     idle_cycles(10);
     write_register(REG_CONTROL, 32'h0000_002F);
     u_hosts.hold_bisnp = 0;
@@ -2293,40 +2327,71 @@ module guwahati_sf_tb;
     wait_device(head_id, head);
     wait_host(ids[0], chain[0]);
     wait_device(ids[1], chain[1]);
-    wait_host(ids[2], chain[2]);
+    if (device_middle) begin
+      wait_device(ids[2], chain[2]);
+    end else begin
+      wait_host(ids[2], chain[2]);
+    end
     wait_device(ids[3], chain[3]);
     wait_host(release_id, release_request);
+    foreach (filler_ids[index]) begin
+      wait_device(filler_ids[index], request);
+      filler_requests.push_back(request);
+    end
     quiet(4000);
     u_hosts.slow_host = -1;
     u_hosts.snoop_delay_min = 2;
     u_hosts.snoop_delay_max = 20;
 
-    // Report who found the error, and check one recall of the bad way
+    // Report who found the error and the entry of its recall, and check one recall of the bad way
     found = release_request.result[91] + head.result[91];
     finder = "";
     foreach (chain[index]) begin
       found += chain[index].result[91];
       if (chain[index].result[91]) begin
         finder = {finder, " ", request_text(chain[index])};
+        if (chain[index].result[89:88] != GRANT_NONE || chain[index].result[95] || !chain[index].result[94]) begin
+          report_error($sformatf("%s: %s flags %b, expected a parked result with the uncorrectable error", what,
+                                 request_text(chain[index]), chain[index].result[95:88]));
+        end
       end
     end
-    $display("cycle %0d: %s, error found by%s", cycle, what, finder == "" ? " no chain request" : finder);
+    foreach (filler_requests[index]) begin
+      found += filler_requests[index].result[91];
+    end
+    parity_snoop = find_snoop(mark, 0, BISNP_INV_BLK, sector_of(other));
+    head_entry = head_snoop >= 0 ? int'(snoops[head_snoop].bi_tag[4:0]) : -1;
+    parity_entry = parity_snoop >= 0 ? int'(snoops[parity_snoop].bi_tag[4:0]) : -1;
+    $display("cycle %0d: %s, error found by%s, head's recall from entry %0d, parity recall from entry %0d", cycle,
+             what, finder == "" ? " no chain request" : finder, head_entry, parity_entry);
     read_register(REG_UE_COUNT, count_after);
-    if (count_after != count_before + 32'(found) || found == 0) begin
-      report_error($sformatf("%s: UE_COUNT went from %0d to %0d with %0d error results", what, count_before,
-                             count_after, found));
+    if (count_after != count_before + 32'(found) || found != 1 || finder == "") begin
+      report_error($sformatf("%s: UE_COUNT went from %0d to %0d with %0d error results, expected one in the chain",
+                             what, count_before, count_after, found));
     end
     for (int host = 0; host < 4; host++) begin
-      if (count_snoops(mark, host, BISNP_INV_BLK, sector_of(other)) > 1) begin
-        report_error($sformatf("%s: more than one recall of the bad way to host %0d", what, host));
+      if (count_snoops(mark, host, BISNP_INV_BLK, sector_of(other)) != 1) begin
+        report_error($sformatf("%s: %0d recalls of the bad way to host %0d, expected 1", what,
+                               count_snoops(mark, host, BISNP_INV_BLK, sector_of(other)), host));
       end
     end
 
-    // Device results of the sector leave in acceptance order unless a later one found the error
-    if (!(head.result_cycle < chain[1].result_cycle &&
-          (chain[1].result_cycle < chain[3].result_cycle || chain[3].result[91]))) begin
-      report_error($sformatf("%s: device results at %0d, %0d and %0d, expected in acceptance order", what,
-                             head.result_cycle, chain[1].result_cycle, chain[3].result_cycle));
+    // Device results of the sector leave in acceptance order. Only a result with the error may pass older ones,
+    // and each one it passes shows parked.
+    device_order = '{head, chain[1]};
+    if (device_middle) begin
+      device_order.push_back(chain[2]);
+    end
+    device_order.push_back(chain[3]);
+    for (int later = 1; later < device_order.size(); later++) begin
+      for (int earlier = 0; earlier < later; earlier++) begin
+        if (device_order[later].result_cycle < device_order[earlier].result_cycle &&
+            !(device_order[later].result[91] && device_order[earlier].result[94])) begin
+          report_error($sformatf("%s: %s left at %0d, ahead of the older %s at %0d", what,
+                                 request_text(device_order[later]), device_order[later].result_cycle,
+                                 request_text(device_order[earlier]), device_order[earlier].result_cycle));
+        end
+      end
     end
     write_register(REG_CONTROL, 32'h0000_000F);
     for (int host = 0; host < 4; host++) begin
@@ -2339,6 +2404,8 @@ module guwahati_sf_tb;
     request_t request;
     int chain_offset_first;
     int chain_offset_last;
+    int reparked_fillers[3] = '{0, 3, 5};
+    int reparked_offsets[4] = '{9, 13, 16, 20};
     int mark;
     line_t line;
     line_t other;
@@ -2533,7 +2600,17 @@ module guwahati_sf_tb;
       chain_offset_last = 24;
     end
     for (int offset = chain_offset_first; offset <= chain_offset_last; offset++) begin
-      parity_behind_reparked(offset);
+      parity_behind_reparked(2, 0, 0, offset);
+    end
+
+    // Repeat it in every bank with a device read as P, and with fillers that move the chain to lower entries. The
+    // offsets fall inside the windows in which W, P and Q find the error.
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (reparked_fillers[filler_index]) begin
+        foreach (reparked_offsets[offset_index]) begin
+          parity_behind_reparked(bank, reparked_fillers[filler_index], 1, reparked_offsets[offset_index]);
+        end
+      end
     end
 
     // A core reset clears the count and the log
