@@ -286,3 +286,14 @@ in this folder.
      - 62,851
      - 51.9% start, 61% final
      - Whole sign-off runs S4 and S5
+   * - R6
+     - 9695a4c, channel straps and macro clock lead
+     - GDS, sign-off timing, clocks, power and IR
+     - +21.1 (sign-off), +13.4 (flow's extraction)
+     - 0.0
+     - +9.5
+     - none, before and after the repairs
+     - 0 router markers
+     - 63,152 (15.5% SLVT)
+     - 51.9% start
+     - Channel straps and macro clock lead
