@@ -1180,6 +1180,11 @@ within 10% (55,800 to 68,200) and fails outside that range.
      - 62,851
    * - standard cells of the final layout (run S5, commit 9695a4c)
      - 71,321, with the clock tree, hold buffers and repair after placement
+   * - placed standard cells at depth 14 (run S6, commit 27493cd, RTL of
+       9695a4c)
+     - 63,152
+   * - standard cells of the final layout (run S6, commit 27493cd)
+     - 70,296, with the clock tree, hold buffers and repair after placement
    * - planned size
      - about 62,000 placed standard cells, within 10%
 
@@ -1199,7 +1204,7 @@ the registers that they gate.
 
 The final column keeps each synthesized cell in its unit, counts logic that
 timing repair rebuilt with the unit that it feeds, and lists the cells that
-the flow adds by kind (run S5). Taps and fill cells are left out, and
+the flow adds by kind (run S6). Taps and fill cells are left out, and
 the layout holds no decap cell. ``make doc-tables`` runs
 ``scripts/unit_cells.py``, which writes the table from the two netlists.
 
