@@ -297,3 +297,14 @@ in this folder.
      - 63,152 (15.5% SLVT)
      - 51.9% start
      - Channel straps and macro clock lead
+   * - S6
+     - 27493cd (RTL of 9695a4c)
+     - GDS and whole sign-off
+     - +21.1
+     - 0.0
+     - +9.5
+     - none
+     - none beyond a stock block's
+     - 63,152
+     - 51.9% start, 60% final
+     - Whole sign-off run S6
