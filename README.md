@@ -10,48 +10,52 @@ fakeram_256x64 macros, and a region summary mirrored in two more macros
 tracks whole 4 KB regions that one host has streamed. The block is one flat
 ASAP7 level, `guwahati_sf`, at 900 MHz with ten macros.
 
-![Final layout of run S5 (commit 9695a4c), cells by unit](doc/figures/layout_s5_units.png)
+![Final layout of run S6 (commit 27493cd), cells by unit](doc/figures/layout_s6_units.png)
 
-The picture is the final layout of run S5 at commit 9695a4c, drawn from its
+The picture is the final layout of run S6 at commit 27493cd, drawn from its
 DEF by `make picture`: the ten macros in two rows against the north and
 south edges with their instance names, and every standard cell in the colour
 of its unit, with the clock tree and the repair buffers apart. The bank logic
 fills the channels between each pair of macros, the port registers sit at the
 west edge and the result queues at the east edge, and the recall queue
 stretches along the spine between the intake and the four banks.
-[doc/figures/layout_s5_routed.png](doc/figures/layout_s5_routed.png), drawn
+[doc/figures/layout_s6_routed.png](doc/figures/layout_s6_routed.png), drawn
 by `make routed-picture` from the GDS of the same run, shows the routed
 signal layers.
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off run S5 on the routed
-design of commit 9695a4c passed 27 checks in both modes at every corner and
-failed one: the mutation check caught 25 of 30 mutants over all modules,
-against a bar of 26, because the park-chain fix of that commit moved the
-draw. Every figure below is from run S5 unless another run is named.
+The design is **signed off**. The whole sign-off run S6, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 27493cd with an empty
+build folder, ended with `SIGNOFF PASS guwahati_sf: 28 passed`, and every
+project script passed on its final design. The checks that the command
+marks not applicable (frozen, antenna, rebuilt, levels, faults, record) have
+nothing to judge in this block. signoff/pending is empty. Every figure below
+is from run S6 unless another run is named.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | +17.2 ps (extracted, sign-off; macro paths are estimates on a typical view) | S5, 9695a4c |
-| Port register skew | within 30 ps of the mean | 10.5 ps | S5, 9695a4c |
-| Hold at FF | at least 0 | +9.7 ps (extracted, sign-off) | S5, 9695a4c |
-| Uncontended latency | at most 7 cycles | 7 cycles, largest of 2,424 uncontended requests out of 24,056 in the sustained run | S5, 9695a4c |
-| Sustained workload | at least 1.6 lookups a cycle | 1.709; 1.684 to 1.715 over seeds 1 to 8 (run W1) | S5, 9695a4c |
-| SLVT share | at most 32% of instances | 13.6% | S5, 9695a4c |
-| Static IR drop, 3 mW a macro | at most 2% per rail | 1.98% on the worst rail; at a macro's pins at most 1.73% (u_region.u_mirror0, VSS) | S5, 9695a4c |
-| Starting utilization | 52% | 51.9% (61% after routing and fill) | S5, 9695a4c |
-| Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 62,851 standard cells after detailed placement; the final layout adds the clock tree and hold buffers | S5, 9695a4c |
-| Outline | frozen: core 191.376 by 153.36 um, die 195.696 by 157.68 um | as frozen, die 30,857 um2 | S5, 9695a4c |
-| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing, after the repairs or after the ECO, no router marker | S5, 9695a4c |
-| DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S5, 9695a4c |
-| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S5, 9695a4c |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 18 of 20 | S5, 9695a4c |
-| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF, GDS and every hand-off view | S5, 9695a4c |
+| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | +21.1 ps (extracted, sign-off; macro paths are estimates on a typical view) | S6, 27493cd |
+| Port register skew | within 30 ps of the mean | 9.0 ps | S6, 27493cd |
+| Hold at FF | at least 0 | +9.5 ps (extracted, sign-off) | S6, 27493cd |
+| Uncontended latency | at most 7 cycles | 7 cycles, largest of 2,424 uncontended requests out of 24,056 in the sustained run | S6, 27493cd |
+| Sustained workload | at least 1.6 lookups a cycle | 1.709; 1.684 to 1.715 over seeds 1 to 8 (run W1) | S6, 27493cd |
+| SLVT share | at most 32% of instances | 15.5% | S6, 27493cd |
+| Static IR drop, 3 mW a macro | at most 2% per rail | 1.70% on VSS and 1.45% on VDD, both worst at macro pins (u_region.u_mirror0 on VSS) | S6, 27493cd |
+| Starting utilization | 52% | 51.9% (60% after routing and fill) | S6, 27493cd |
+| Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 63,152 standard cells after detailed placement; the final layout adds the clock tree and hold buffers (70,296) | S6, 27493cd |
+| Outline | frozen: core 191.376 by 153.36 um, die 195.696 by 157.68 um | as frozen, die 30,857 um2 | S6, 27493cd |
+| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing, after the repairs or after the ECO, no router marker | S6, 27493cd |
+| DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S6, 27493cd |
+| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S6, 27493cd |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | S6, 27493cd |
+| Macro clock lead at FF | 37 to 60 ps ahead of the register mean (plan) | 51.1 to 57.4 ps, and at least 83.8 ps at SS | S6, 27493cd |
+| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF, GDS and every hand-off view | S6, 27493cd |
 
-Runs are described in [runs/runs.rst](runs/runs.rst) with a record of each,
-and S4 and S5 in [runs/s4-s5-signoff.rst](runs/s4-s5-signoff.rst) with the
-five worst setup and hold paths.
+Runs are described in [runs/runs.rst](runs/runs.rst) with a record of each.
+S6 is in [runs/s6-signoff.rst](runs/s6-signoff.rst) with its five worst setup
+and hold paths, and the power grid and clock changes that it rests on are in
+[runs/r6-power-grid-clock-lead.rst](runs/r6-power-grid-clock-lead.rst).
 
 ## Frozen design
 
@@ -66,12 +70,20 @@ assertions wait for the first core reset (run F4), and the recall queue keeps
 the order of a park chain when a request leaves its entry for a parity or
 victim recall (run F5, commit 9695a4c).
 
-## Release 1.0
+The layout changed twice since release 1.0, each for a failing check. The
+power grid adds a strap pair at each macro channel edge that was fed from one
+side, after run S4 failed IR drop there, and the clock tree sets the macros'
+clock lead at 46 ps with a wider choice of feeds, after run S5 failed the
+clock report (run R6).
+
+## Releases
 
 Release 1.0 is commit 9695a4c, the design of run S5, released from the best
-routed database although it is **not signed off**. `signoff run --release`
-was not run, since the design does not pass. The release record is
+routed database although it was **not signed off**. The release record is
 [runs/release-1.0.rst](runs/release-1.0.rst).
+
+Commit 27493cd is the signed-off design of run S6. `signoff run --release`
+has not been run on it yet, so no release is declared from it here.
 
 ## What is closed and what is open
 
@@ -94,21 +106,23 @@ Closed:
   chain of the final netlist, the four-state reset check, the macro IR
   figures, the latency histogram and the pin order.
 
-Open, each also in [signoff/pending](signoff/pending) with its figure:
-- Mutants: 25 of 30 over all modules against 26 (18 of 20 in control). The
-  park-chain fix moved the draw, and two survivors lie in its new term for
-  one bank and entry, which the parity step reaches only in bank 2. The same
-  bench caught 27 of 30 on the RTL before the fix (run S4).
-- Clock report: a macro's clock pins lead the register mean by 34.6 ps at
-  the fast corner, against the plan's 35 ps. Sign-off's hold check passes.
+Open: nothing. signoff/pending is empty since run S6, whose mutation
+check caught 27 of 30 and 18 of 20 with the parity step in every bank, and
+whose clock report found the macros 51.1 to 57.4 ps ahead at the fast corner.
 
 Known weaknesses, listed in [tb/README.rst](tb/README.rst) and the run
-records: the IR margin of S5 (1.98% against 2%) rests on the clock tree of
-that run, and run S4 failed at 2.52% where clock buffers sat in the top rows
-of the bank channels, whose rails are fed from one side; forced writes and
-region-entry parity errors cannot be injected from the ports; and the
-macro's timing and power views are typical only, so every figure on a macro
-path is an estimate.
+records:
+- Five mutants survive the mutation check (21, 28, 30, 92 and 102 of its
+  draw), each with the reason why no port-level test has caught it.
+- The catch of mutant 0 rests on one bank's schedule in the parity run, so a
+  change of that schedule can lose it.
+- Forced writes and region-entry parity errors cannot be injected from the
+  ports.
+- The routed macro clock lead has come out from 5 ps under to 9 ps over the
+  clock tree's estimate (runs S5 and R6), and the clock report is the check
+  that holds it to the plan's window.
+- The macro's timing and power views are typical only, so every figure on a
+  macro path, the macro power and the IR drop at its pins are estimates.
 
 ## Building and testing
 
@@ -134,7 +148,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, both netlists, SPEF and SDC, each read back; it needs a whole sign-off run, and `KEEP_FINAL=1` takes the final layout and that run as they stand |
 | `make handoff-bad` | the bad inputs that every read-back and the withdrawn-shape check must refuse |
 | `make doc-tables` | the generated tables of the documents, from the final layout and the sign-off run (`DOC_RUN` names the run) |
-| `make signoff` | the whole level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 15 minutes to GDS and an hour for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 15 minutes to GDS and one to two hours for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make picture`, `make routed-picture` | the layout picture by unit from the final DEF, and the routed view from the GDS |
 | `make worst-paths WORST_RUN=build/signoff/full` | the five worst setup and hold paths of a sign-off run, as a table for a run record |
 | `make bench-starts` | every bench run with the RTL assertions on, from zero and random start values on seeds 1 to 8 |
