@@ -322,7 +322,8 @@ doc-tables:
 	$(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --def $(FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) \
 	  --out $(BUILD)/doc/macro_ir.csv --rst $(TABLES)/macro_ir.rst --run "$(DOC_RUN)"
 	$(PYTHON) scripts/power_tables.py --report $(SIGNOFF_OUT)/report.json --instances $(SIGNOFF_OUT)/power/instances.tsv \
-	  --config signoff/$(DESIGN).toml --run "$(DOC_RUN)" --power $(TABLES)/power.rst --bumps $(TABLES)/supply_bumps.rst
+	  --config signoff/$(DESIGN).toml --run "$(DOC_RUN)" --power $(TABLES)/power.rst --bumps $(TABLES)/supply_bumps.rst \
+	  --drop $(TABLES)/rail_drop.rst
 	$(PYTHON) scripts/timing_table.py --report $(SIGNOFF_OUT)/report.json --run "$(DOC_RUN)" --out $(TABLES)/timing.rst
 	$(PYTHON) scripts/unit_cells.py --synth $(SYNTH)/$(DESIGN).v --final $(FLOW)/6_final.v --run "$(DOC_RUN)" \
 	  --out $(TABLES)/unit_cells.rst
@@ -335,18 +336,27 @@ unit-cells-bad:
 	  echo "unit-cells-bad: a register outside every unit passed"; exit 1; \
 	else echo "unit-cells-bad: the register outside every unit failed as it must"; fi
 
-# A power total that its parts miss, and a report without the fast corner's
-# slack, which the table scripts must refuse
+# A power total that its parts miss, a report without one rail's drop and a
+# report without the fast corner's slack, which the table scripts must refuse
+# for that reason and no other
+DOC_BAD_POWER = $(PYTHON) scripts/power_tables.py --instances tests/cases/doc_tables/macro_instances.tsv \
+  --config signoff/$(DESIGN).toml --run "bad input" --power $(BUILD)/doc/bad_power.rst \
+  --bumps $(BUILD)/doc/bad_bumps.rst --drop $(BUILD)/doc/bad_drop.rst
+
 doc-tables-bad:
 	@mkdir -p $(BUILD)/doc
-	@if $(PYTHON) scripts/power_tables.py --report tests/cases/doc_tables/report_wrong_total.json \
-	  --instances $(SIGNOFF_OUT)/power/instances.tsv --config signoff/$(DESIGN).toml --run "bad input" \
-	  --power $(BUILD)/doc/bad_power.rst --bumps $(BUILD)/doc/bad_bumps.rst; then \
-	  echo "doc-tables-bad: a total that its parts miss passed"; exit 1; \
-	else echo "doc-tables-bad: the total that its parts miss failed as it must"; fi
+	@for case in "report_wrong_total:the groups give" "report_without_vss_drop:gives no drop for VSS"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  if $(DOC_BAD_POWER) --report tests/cases/doc_tables/$$name.json > $(BUILD)/doc/bad_power.out 2>&1; then \
+	    echo "doc-tables-bad: $$name passed"; exit 1; \
+	  elif ! grep -q "$$reason" $(BUILD)/doc/bad_power.out; then \
+	    cat $(BUILD)/doc/bad_power.out; echo "doc-tables-bad: $$name failed for another reason"; exit 1; \
+	  else echo "doc-tables-bad: $$name failed as it must"; fi; done
 	@if $(PYTHON) scripts/timing_table.py --report tests/cases/doc_tables/report_without_fast_slack.json \
-	  --run "bad input" --out $(BUILD)/doc/bad_timing.rst; then \
+	  --run "bad input" --out $(BUILD)/doc/bad_timing.rst > $(BUILD)/doc/bad_timing.out 2>&1; then \
 	  echo "doc-tables-bad: a report without the fast corner's slack passed"; exit 1; \
+	elif ! grep -q "lacks setup_slack_func_FF_ns" $(BUILD)/doc/bad_timing.out; then \
+	  cat $(BUILD)/doc/bad_timing.out; echo "doc-tables-bad: the timing report failed for another reason"; exit 1; \
 	else echo "doc-tables-bad: the report without the fast corner's slack failed as it must"; fi
 
 # Test command of the README

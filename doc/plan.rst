@@ -1222,8 +1222,8 @@ Verification
 
 A Python reference model of the slice at transaction level and two protocol
 models (described in "Protocol models") come before the RTL. The testbench is
-written from "Guwahati-SF interface" by someone other than the RTL's author.
-Its runs are named by their ``+test`` argument:
+written from "Guwahati-SF interface" without reading the RTL. Its runs are
+named by their ``+test`` argument:
 
 .. list-table::
    :header-rows: 1
