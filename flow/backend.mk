@@ -12,7 +12,7 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --layout "$(LAYOUT_RUN)"
 
-.PHONY: routed-picture cts global-route route-gate-bad route eco signoff-slack worst-paths worst-paths-bad finish gds handoff picture signoff-full signoff-scripts \
+.PHONY: routed-picture cts global-route route-gate-bad route eco signoff-slack worst-paths worst-paths-bad drc-windows finish gds handoff picture signoff-full signoff-scripts \
   clock-report clock-report-bad pin-order pin-order-bad macro-ir macro-ir-bad
 
 # Stage inputs, stamped by content
@@ -170,6 +170,11 @@ signoff-slack: $(FLOW)/6_final.def $(FLOW)/6_final.gds
 WORST_RUN ?= $(SLACK_OUT)
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py --run $(WORST_RUN) --out $(REPORTS)/worst_paths_$(notdir $(WORST_RUN)).rst
+
+# Windows that the DRC deck of a sign-off run ran on, and its markers by rule
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py --drc $(WORST_RUN)/drc \
+	  --width $$(sed -n 's/^set die_width //p' flow/settings.tcl) --height $$(sed -n 's/^set die_height //p' flow/settings.tcl)
 
 # A path cut off before its slack and a run without its hold report, which the script must refuse
 worst-paths-bad:

@@ -151,6 +151,7 @@ Other targets:
 | `make signoff` | the whole level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 15 minutes to GDS and one to two hours for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make picture`, `make routed-picture` | the layout picture by unit from the final DEF, and the routed view from the GDS |
 | `make worst-paths WORST_RUN=build/signoff/full` | the five worst setup and hold paths of a sign-off run, as a table for a run record |
+| `make drc-windows WORST_RUN=build/signoff/full` | the map of the windows that the DRC deck of a sign-off run ran on, and its markers by rule |
 | `make bench-starts` | every bench run with the RTL assertions on, from zero and random start values on seeds 1 to 8 |
 | `make model` | the two protocol models (about seven minutes, outside CI) |
 | `make bench` | the twelve testbench runs |
