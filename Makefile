@@ -312,7 +312,7 @@ signoff: signoff-full
 # Tables of the documents
 # They are read from the final layout and the sign-off run as they stand, and
 # each names the run given here.
-DOC_RUN ?= S3, commit efa0933
+DOC_RUN ?= S8, release 1.1, commit 63bf347
 TABLES := doc/tables
 
 doc-tables:
@@ -327,6 +327,8 @@ doc-tables:
 	$(PYTHON) scripts/timing_table.py --report $(SIGNOFF_OUT)/report.json --run "$(DOC_RUN)" --out $(TABLES)/timing.rst
 	$(PYTHON) scripts/unit_cells.py --synth $(SYNTH)/$(DESIGN).v --final $(FLOW)/6_final.v --run "$(DOC_RUN)" \
 	  --out $(TABLES)/unit_cells.rst
+	$(PYTHON) scripts/latency_histogram.py --log "$(SIGNOFF_OUT)/bench/run.test=workload.log" --fold 16 \
+	  --run "$(DOC_RUN)" --rst $(TABLES)/latency_histogram.rst
 
 # A register that names no unit of the slice, which the count must refuse
 unit-cells-bad:
