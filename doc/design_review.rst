@@ -134,9 +134,10 @@ First review
      - Passes to one set issue back to back with forwarding, each port
        issues from a window of two, and the sustained budget is derived from
        2 lookups per cycle less each event's cost (1.80 at the stated rates).
-     - * test=workload, FIGURE lookups_per_cycle with streams in it (1.681
-         in the workload run on the current RTL, below 1.6 in earlier runs,
-         see the specification, section "Sustained throughput")
+     - * test=workload, FIGURE lookups_per_cycle with streams in it (1.709
+         in the release run S8, 1.681 on the RTL of commit 04dbb0a, below 1.6
+         on earlier RTL, see the specification, section "Sustained
+         throughput")
        * test=collide, same-set and same-sector streams
    * - R11
      - The east output budget of 476 ps was read as counted from the clock

@@ -1073,14 +1073,16 @@ The host port's limit of 8 outstanding requests does bind. At the
 uncontended latency, with a parked request taking about D + 15 cycles longer,
 it would allow 8 / (6 + 0.03 x 35) = 1.13 host lookups per cycle at D = 20.
 Under the sustained load, however, the mean latency is set by bank and
-result queue contention. The workload run on the current RTL measured a mean
-latency of 10.8 cycles over all requests, which allows about 8 / 10.8 = 0.74
-host lookups per cycle, and it held the host source back by its contract in
-15% of cycles. The device port must then carry at least 0.86 lookups per
-cycle for the total to reach 1.6. The same run measured 1.681 lookups per
-cycle in all, and an uncontended latency of 6. Two earlier workload runs
-measured 1.472 and 1.585 lookups per cycle and failed, so the margin over
-the specification's 1.6 is thin and rests on the device port.
+result queue contention. The workload run on the RTL of commit 04dbb0a
+measured a mean latency of 10.8 cycles over all requests, which allows about
+8 / 10.8 = 0.74 host lookups per cycle, and it held the host source back by
+its contract in 15% of cycles. The device port must then carry at least 0.86
+lookups per cycle for the total to reach 1.6. The same run measured 1.681
+lookups per cycle in all, and an uncontended latency of 6. Two workload runs
+on earlier RTL measured 1.472 and 1.585 lookups per cycle and failed. On the
+released RTL the workload run of the release run S8 measured 1.709, and runs
+on seeds 1 to 8 measured 1.684 to 1.715 (run W1), so the margin over the
+specification's 1.6 is thin and rests on the device port.
 
 The sustained run therefore consists of:
 
@@ -1125,7 +1127,7 @@ hold or lock 0.5%) and D = 20:
 
 6.4 + 1.6 x 0.05 x (20 + 9) + 4 + 1 = 6.4 + 2.32 + 5 = 13.7 entries.
 
-The workload run named under Sustained throughput measured own recalls of
+The workload run on the RTL of commit 04dbb0a measured own recalls of
 2.75% and victim recalls of 2.46%, and 2.77% of its results were parked, so
 only 0.02% waited behind a hold or lock. That gives r = 5.2% and a floor of
 6.4 + 1.6 x 0.052 x 29 + 5 = 13.8 entries. The two earlier runs named above
