@@ -872,10 +872,48 @@ two in one cycle. Use this order to step a reference model sector by sector.
        entries other than entry 0 are free. A host non-release request takes
        a free entry other than entry 0 if there is one, and issues without one
        otherwise, with the outcome given in Decisions. Releases need no entry.
+       How long requests and results can wait for entries is given in Waits
+       for recall queue entries below.
    * - Result credit
      - A request issues only with room in its port's result queue (8 entries),
        counted from issue until the result transfers. A parked request holds
        no room and takes it when it replays.
+
+Waits for recall queue entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry is released when its request is decided without a recall, and a
+recall's entry when its last BIRsp is in and its request has replayed. Late
+BIRsps can therefore hold every entry. At a depth of 16, for example, four
+host requests that wait for their own recalls, four host requests parked
+behind them and six device requests parked on the same sectors leave one
+free entry, which is too few for a device request, while the hosts have the
+8 non-release requests that their contract allows. No request can then be
+decided, and ``dreq_ready`` stays low and no result is offered until a BIRsp
+arrives. A device request that waits for credit has no bound of its own,
+because host requests can take the entries as they are released.
+
+What is bounded is the pause, a stretch of cycles in which at least one
+request is open and no result transfers on either port. A cycle of a pause is
+quiet when no BISnp is offered and none awaits its BIRsp. While
+``res0_ready``, ``res1_ready`` and ``bisnp_ready`` are high and no merge or
+split is in progress:
+
+* A pause contains at most 2 x RQ_DEPTH + 32 quiet cycles.
+* A pause lasts at most 2 x D + 10 x RQ_DEPTH + 32 cycles, where D is the
+  hosts' BIRsp delay (see Contracts). At the depth of 14 this is 2 x D + 172.
+
+The bounds follow from the order of the recall queue. When no recall waits,
+the parked requests replay one a cycle from the lowest entry, and the first
+replay transfers its result within RQ_DEPTH + 16 cycles unless it starts a
+recall. A recall of a request's own sector ends within D cycles of its last
+BISnp, and the replay of that request ends the pause. Victim and parity
+recalls begin with a result of their own, so only those open at the start of
+a pause can end without a result. A request parked behind one of them can
+then start a recall of its own, so a pause waits for at most two recalls in
+turn, with quiet cycles before each. The BISnps of those recalls leave one a
+cycle, at most four for each entry and each of the two, which adds
+8 x RQ_DEPTH cycles.
 
 Merges
 ~~~~~~
@@ -979,12 +1017,20 @@ rules, on which the slice's progress depends.
   request again once it has answered the BISnps of that sector that it has
   received. A retry for want of a recall queue entry comes with no BISnp.
 * A host does not hold a line that it writes with WR_NC.
+* Every BISnp is answered within D cycles, counted from the transfer of the
+  BISnp to the transfer of its BIRsp. The system gives D for its hosts, and
+  it includes the waits above for the host's own reads and write backs. The
+  pauses that late BIRsps can cause are bounded in D (see Waits for recall
+  queue entries).
 
 Device fabric
 ~~~~~~~~~~~~~
 
 The device fabric needs no rule beyond the handshake. ``dreq_ready`` can stay
-low for as long as device requests wait for recall queue entries.
+low while device requests wait for recall queue entries, which are released
+as the hosts answer BISnps, and the slice may then offer no result at all.
+Such a pause is bounded in Waits for recall queue entries, under Order where
+requests meet.
 
 Memory controller
 ~~~~~~~~~~~~~~~~~
