@@ -112,6 +112,8 @@ module gsf_tb_hosts (
   longint bisnp_idle;
   int accepted_count;
   int snoop_answers;
+  int snoops_open;
+  longint answer_worst;
   int offered_cycles;
   int limited_cycles;
 
@@ -192,6 +194,7 @@ module gsf_tb_hosts (
     handlers.delete();
     response_presenting = 0;
     bisnp_stall = 0;
+    snoops_open = 0;
   endfunction
 
   initial begin
@@ -209,6 +212,8 @@ module gsf_tb_hosts (
     bisnp_idle = 0;
     accepted_count = 0;
     snoop_answers = 0;
+    snoops_open = 0;
+    answer_worst = 0;
     offered_cycles = 0;
     limited_cycles = 0;
     hreq_valid = 0;
@@ -670,6 +675,7 @@ module gsf_tb_hosts (
       end
     end
     snoops[snoop_next] = snoop;
+    snoops_open++;
     handler.snoop = snoop;
     handler.snoop_index = snoop_next;
     snoop_next++;
@@ -885,6 +891,10 @@ module gsf_tb_hosts (
         recall_log[snoops[response_current.snoop_index].group].open--;
         recall_log[snoops[response_current.snoop_index].group].last_answer = cycle + 1;
         snoop_answers++;
+        snoops_open--;
+        if (snoops[response_current.snoop_index].answer_cycle - snoops[response_current.snoop_index].cycle > answer_worst) begin
+          answer_worst = snoops[response_current.snoop_index].answer_cycle - snoops[response_current.snoop_index].cycle;
+        end
         if (stale_percent > 0 && chance(stale_percent)) begin
           response_t copy;
           copy = response_current;

@@ -218,6 +218,114 @@ module guwahati_sf_tb;
     end
   end
 
+  // Result pauses against the bounds of "Recall queue credit"
+  // A pause is a stretch of cycles in which requests are open and no result
+  // transfers. Quiet cycles are those in which no BISnp is offered or awaits
+  // its BIRsp. The bounds assume ready result and BISnp ports and no merge or
+  // split, which the run that turns the check on must confirm.
+  bit pause_check = 0;
+  bit pausing = 0;
+  bit pause_reported = 0;
+  int pause_results = 0;
+  longint pause_start = 0;
+  int pause_quiet = 0;
+  longint pause_worst = 0;
+  longint pause_worst_bound = 0;
+  longint pause_worst_delay = 0;
+  int pause_quiet_worst = 0;
+  int ports_held = 0;
+
+  function automatic int quiet_bound();
+    return 2 * RQ_DEPTH + 32;
+  endfunction
+
+  function automatic longint pause_bound(longint delay);
+    return 2 * delay + 8 * RQ_DEPTH + quiet_bound();
+  endfunction
+
+  // Take the longest BIRsp delay as the longest answered one or the age of the oldest open BISnp
+  function automatic longint birsp_delay();
+    longint delay;
+    delay = u_hosts.answer_worst;
+    foreach (snoops[index]) begin
+      if (!snoops[index].answered && snoops[index].epoch_count == core_reset_count &&
+          cycle - snoops[index].cycle > delay) begin
+        delay = cycle - snoops[index].cycle;
+      end
+    end
+    return delay;
+  endfunction
+
+  function automatic void end_pause();
+    longint length;
+    longint delay;
+    longint bound;
+    length = cycle - pause_start;
+    delay = u_hosts.answer_worst;
+    if (length > pause_bound(delay)) begin
+      delay = birsp_delay();
+    end
+    bound = pause_bound(delay);
+    if (length > bound) begin
+      report_error($sformatf("results paused for %0d cycles from cycle %0d, bound %0d with BIRsps within %0d cycles",
+                             length, pause_start, bound, delay));
+    end
+    if (length > pause_worst) begin
+      pause_worst = length;
+      pause_worst_bound = bound;
+      pause_worst_delay = delay;
+    end
+    if (pause_quiet > pause_quiet_worst) begin
+      pause_quiet_worst = pause_quiet;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (pause_check && !port_reset && (res0_ready !== 1'b1 || res1_ready !== 1'b1 || bisnp_ready !== 1'b1)) begin
+      ports_held++;
+    end
+    if (!pause_check || port_reset || host_table.size() + device_table.size() == 0 || results_seen != pause_results) begin
+      if (pausing) begin
+        end_pause();
+      end
+      pausing = 0;
+    end else begin
+      if (!pausing) begin
+        pausing = 1;
+        pause_start = cycle;
+        pause_quiet = 0;
+        pause_reported = 0;
+      end
+      if (bisnp_valid !== 1'b1 && u_hosts.snoops_open == 0) begin
+        pause_quiet++;
+      end
+      if (pause_quiet > quiet_bound() && !pause_reported) begin
+        report_error($sformatf("results paused from cycle %0d for %0d cycles with no BISnp offered or awaiting a BIRsp, bound %0d",
+                               pause_start, pause_quiet, quiet_bound()));
+        pause_reported = 1;
+      end
+    end
+    pause_results = results_seen;
+  end
+
+  // Check the bounds' conditions and report the longest pause of the run
+  task automatic pause_report();
+    bit [31:0] merges;
+    bit [31:0] splits;
+    read_register(REG_MERGE_COUNT, merges);
+    read_register(REG_SPLIT_COUNT, splits);
+    if (merges != 0 || splits != 0) begin
+      report_error($sformatf("%0d merges and %0d splits, so the pause bounds do not apply", merges, splits));
+    end
+    if (ports_held != 0) begin
+      report_error($sformatf("a result or BISnp port was held in %0d cycles, so the pause bounds do not apply",
+                             ports_held));
+    end
+    $display("FIGURE result_pause %0d cycles (bound %0d with BIRsps within %0d cycles)", pause_worst,
+             pause_worst_bound, pause_worst_delay);
+    $display("FIGURE pause_quiet_cycles %0d (bound %0d)", pause_quiet_worst, quiet_bound());
+  endtask
+
   function automatic longint oldest_open();
     longint oldest;
     oldest = cycle;
@@ -2869,10 +2977,13 @@ module guwahati_sf_tb;
     bit [1:0] status;
 
     reset_traffic();
+    pause_check = 1;
     u_hosts.traffic_on = 1;
     u_device.traffic_on = 1;
 
     // Core traffic goes on through ring resets
+    // With late BIRsps every open request can wait on a recall, so a ring reset
+    // may pass without a result. The pause check holds every pause to its bound.
     read_register(REG_CORE_RESETS, resets);
     for (int round = 0; round < 4; round++) begin
       idle_cycles(random_range(100, 400));
@@ -2881,7 +2992,8 @@ module guwahati_sf_tb;
       ring_reset_pulse(RING_RESET_MIN + round);
       released = u_ring.ring_cycle;
       if (results_seen == results_before) begin
-        report_error("no result during a ring reset");
+        $display("cycle %0d: no result during the ring reset, %0d BISnps await their BIRsps", cycle,
+                 u_hosts.snoops_open);
       end
 
       // A frame offered at once goes in the first ready cycle
@@ -2906,6 +3018,8 @@ module guwahati_sf_tb;
       ring_write_under_reset(1, offset, offset % 2 == 0 ? 32'h0000_000F : 32'h0000_001F);
     end
     drain(20000);
+    pause_check = 0;
+    pause_report();
     check_counters(1);
   endtask
 
