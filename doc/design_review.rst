@@ -319,3 +319,23 @@ Cases found in the RTL after the reviews, by its tests or by reading it.
        * test=parity, parity in a park chain (error in the chain's own
          sector and in another sector, six offsets)
        * Run F5, every run on seeds 1 to 8 from zero and random start values
+   * - V2
+     - The reset_ring run with the RTL built at a recall queue depth of 16
+       requires a result during each ring reset and gets none in its first.
+       Host 1 and host 2 answer two recalls 329 and 277 cycles after their
+       BISnps. Four host requests wait for their own recalls, the other four
+       that the host contract allows are parked behind them, six device
+       requests are parked on the same sectors, and one entry is free, too
+       few for a device request. No result transfers for 194 cycles. Depth 14
+       reaches the same state in the same run.
+     - minor
+     - No RTL change, since the pause follows from the recall queue credit
+       and the late BIRsps. The interface gains the hosts' BIRsp delay D in
+       the host contract and bounds every pause in results to 2 x RQ_DEPTH +
+       32 cycles without an open BISnp and 2 x D + 10 x RQ_DEPTH + 32 in all.
+       The check of a result in each ring reset, which was tighter than the
+       interface, is replaced by those bounds.
+     - * test=reset_ring, pause check on seeds 1 to 8 from zero and random
+         start values
+       * Run F6, reset_ring at depths 14 and 16 and the check failing on a
+         replay fault and on a bound taken with D = 0

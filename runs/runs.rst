@@ -308,3 +308,14 @@ in this folder.
      - 63,152
      - 51.9% start, 60% final
      - Whole sign-off run S6
+   * - F6
+     - 63bf347 and 485ee1c, RQ_DEPTH 14 and 16
+     - function checks
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - Result pause in a ring reset at depth 16
