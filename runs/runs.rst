@@ -319,3 +319,25 @@ in this folder.
      - not applicable
      - not applicable
      - Result pause in a ring reset at depth 16
+   * - S7
+     - 63bf347 (RTL of 9695a4c)
+     - GDS and whole sign-off with the release bars, lock not compared
+     - +21.1
+     - 0.0
+     - +9.5
+     - none
+     - none beyond a stock block's
+     - 63,152
+     - 51.9% start, 60% final
+     - Release 1.1
+   * - S8
+     - 63bf347 (RTL of 9695a4c)
+     - GDS and whole sign-off with the release bars, release 1.1
+     - +21.1
+     - 0.0
+     - +9.5
+     - none
+     - none beyond a stock block's
+     - 63,152
+     - 51.9% start, 60% final
+     - Release 1.1

@@ -12,8 +12,8 @@ ASAP7 level, `guwahati_sf`, at 900 MHz with ten macros.
 
 ![Final layout of run S6 (commit 27493cd), cells by unit](doc/figures/layout_s6_units.png)
 
-The picture is the final layout of run S6 at commit 27493cd, drawn from its
-DEF by `make picture`: the ten macros in two rows against the north and
+The picture is the final layout of run S6 at commit 27493cd, which the
+release run S8 repeated byte for byte, drawn from its DEF by `make picture`: the ten macros in two rows against the north and
 south edges with their instance names, and every standard cell in the colour
 of its unit, with the clock tree and the repair buffers apart. The bank logic
 fills the channels between each pair of macros, the port registers sit at the
@@ -25,36 +25,40 @@ signal layers.
 
 ## Targets and results
 
-The design is **signed off**. The whole sign-off run S6, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 27493cd with an empty
-build folder, ended with `SIGNOFF PASS guwahati_sf: 28 passed`, and every
+The design is **signed off** and released as release 1.1 (commit 63bf347).
+Its release run S8, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout with an empty build folder and the specification's lock beside it,
+ended with `SIGNOFF PASS guwahati_sf: 29 passed`, with the release bars
+(nothing open, the main figures within 2% of runs/signoff.csv), and every
 project script passed on its final design. The checks that the command
-marks not applicable (frozen, antenna, rebuilt, levels, faults, record) have
-nothing to judge in this block. signoff/pending is empty. Every figure below
-is from run S6 unless another run is named.
+marks not applicable (frozen, antenna, rebuilt, levels, faults) have nothing
+to judge in this block. signoff/pending is empty. Every figure below is from
+run S8 unless another run is named, and each equals that of run S6, since
+the flow repeated exactly.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | +21.1 ps (extracted, sign-off; macro paths are estimates on a typical view) | S6, 27493cd |
-| Port register skew | within 30 ps of the mean | 9.0 ps | S6, 27493cd |
-| Hold at FF | at least 0 | +9.5 ps (extracted, sign-off) | S6, 27493cd |
-| Uncontended latency | at most 7 cycles | 7 cycles, largest of 2,424 uncontended requests out of 24,056 in the sustained run | S6, 27493cd |
-| Sustained workload | at least 1.6 lookups a cycle | 1.709; 1.684 to 1.715 over seeds 1 to 8 (run W1) | S6, 27493cd |
-| SLVT share | at most 32% of instances | 15.5% | S6, 27493cd |
-| Static IR drop, 3 mW a macro | at most 2% per rail | 1.70% on VSS and 1.45% on VDD, both worst at macro pins (u_region.u_mirror0 on VSS) | S6, 27493cd |
-| Starting utilization | 52% | 51.9% (60% after routing and fill) | S6, 27493cd |
-| Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 63,152 standard cells after detailed placement; the final layout adds the clock tree and hold buffers (70,296) | S6, 27493cd |
-| Outline | frozen: core 191.376 by 153.36 um, die 195.696 by 157.68 um | as frozen, die 30,857 um2 | S6, 27493cd |
-| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing, after the repairs or after the ECO, no router marker | S6, 27493cd |
-| DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S6, 27493cd |
-| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S6, 27493cd |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | S6, 27493cd |
-| Macro clock lead at FF | 37 to 60 ps ahead of the register mean (plan) | 51.1 to 57.4 ps, and at least 83.8 ps at SS | S6, 27493cd |
-| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF, GDS and every hand-off view | S6, 27493cd |
+| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | +21.1 ps (extracted, sign-off; macro paths are estimates on a typical view) | S8, 63bf347 |
+| Port register skew | within 30 ps of the mean | 9.0 ps | S8, 63bf347 |
+| Hold at FF | at least 0 | +9.5 ps (extracted, sign-off) | S8, 63bf347 |
+| Uncontended latency | at most 7 cycles | 7 cycles, largest of 2,424 uncontended requests out of 24,056 in the sustained run | S8, 63bf347 |
+| Sustained workload | at least 1.6 lookups a cycle | 1.709; 1.684 to 1.715 over seeds 1 to 8 (run W1) | S8, 63bf347 |
+| SLVT share | at most 32% of instances | 15.5% | S8, 63bf347 |
+| Static IR drop, 3 mW a macro | at most 2% per rail | 1.70% on VSS and 1.45% on VDD, both worst at macro pins (u_region.u_mirror0 on VSS) | S8, 63bf347 |
+| Starting utilization | 52% | 51.9% (60% after routing and fill) | S8, 63bf347 |
+| Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 63,152 standard cells after detailed placement; the final layout adds the clock tree and hold buffers (70,296) | S8, 63bf347 |
+| Outline | frozen: core 191.376 by 153.36 um, die 195.696 by 157.68 um | as frozen, die 30,857 um2 | S8, 63bf347 |
+| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing, after the repairs or after the ECO, no router marker | S8, 63bf347 |
+| DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S8, 63bf347 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S8, 63bf347 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | S8, 63bf347 |
+| Macro clock lead at FF | 37 to 60 ps ahead of the register mean (plan) | 51.1 to 57.4 ps, and at least 83.8 ps at SS | S8, 63bf347 |
+| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF, GDS and every hand-off view | S8, 63bf347 |
 
 Runs are described in [runs/runs.rst](runs/runs.rst) with a record of each.
-S6 is in [runs/s6-signoff.rst](runs/s6-signoff.rst) with its five worst setup
-and hold paths, and the power grid and clock changes that it rests on are in
+The release run S8 is in [runs/release-1.1.rst](runs/release-1.1.rst), with
+its five worst setup and hold paths and what its checks left out. The
+power grid and clock changes that the design rests on are in
 [runs/r6-power-grid-clock-lead.rst](runs/r6-power-grid-clock-lead.rst).
 
 ## Frozen design
@@ -78,12 +82,13 @@ clock report (run R6).
 
 ## Releases
 
-Release 1.0 is commit 9695a4c, the design of run S5, released from the best
-routed database although it was **not signed off**. The release record is
-[runs/release-1.0.rst](runs/release-1.0.rst).
+| Release | Commit | State | Record |
+|---|---|---|---|
+| 1.1 | 63bf347 | signed off, the release for hand-off: release run S8, `SIGNOFF PASS guwahati_sf: 29 passed` with the release bars | [runs/release-1.1.rst](runs/release-1.1.rst) |
+| 1.0 | 9695a4c | superseded, because it was not signed off (run S5 failed the mutation check and had the macro clock lead open) | [runs/release-1.0.rst](runs/release-1.0.rst) |
 
-Commit 27493cd is the signed-off design of run S6. `signoff run --release`
-has not been run on it yet, so no release is declared from it here.
+Take release 1.1 for integration. Its views are built by `make handoff`
+from a clean checkout of its commit, and its layout is that of run S6.
 
 ## What is closed and what is open
 
@@ -117,7 +122,23 @@ records:
 - The catch of mutant 0 rests on one bank's schedule in the parity run, so a
   change of that schedule can lose it.
 - Forced writes and region-entry parity errors cannot be injected from the
-  ports.
+  ports of release 1.1.
+- Known faults of release 1.1, none reachable from its ports without a real
+  parity error in a region entry: UE_LOG records the bank of the pass and
+  the lowest bad way for a region entry error, where the interface gives
+  zero; UE_COUNT can lose counts when errors are found twice a cycle for
+  more than three cycles; and a replay that finds a region entry error
+  still writes its recall's effect, where the interface says that the pass
+  changes nothing. They were found in writing the region entry parity
+  injection, whose RTL change fixes them.
+- The reset_ring run now holds each pause in results to the bound that
+  "Guwahati-SF interface" gives for waits behind late BIRsps (run F6, which
+  found the miss at recall queue depth 16 to be such a pause, reached at
+  depth 14 too). That check is looser than the old one: a core stopped for
+  one ring reset alone would stay inside the bound.
+- Found by reading the RTL, not fixed and not tested: a parked request whose
+  host is disabled before it replays still writes its recall's effect, while
+  the interface (section Decisions, check 2) says that it changes nothing.
 - The routed macro clock lead has come out from 5 ps under to 9 ps over the
   clock tree's estimate (runs S5 and R6), and the clock report is the check
   that holds it to the plan's window.
