@@ -695,14 +695,78 @@ invalidates that way and sends BISNP_INV_BLK for the sector rebuilt from the
 way as read to every enabled host, from the pass's own recall queue entry. A
 release has no entry, so it leaves the way as it is and only reports the
 error. A parity error in the region entry is checked first and changes
-nothing. In every case the result has the uncorrectable error flag and grant
-0, nothing else changes, UE_COUNT is incremented and UE_LOG records the first
-error since the core reset. When several ways are bad, the
-lowest-numbered is handled and the others are found by later passes.
+nothing, except that a request replaying after its own recall still applies
+that recall's effect to its bank entry (see Recall effects). In every case
+the result has the uncorrectable error flag and grant 0, nothing else
+changes, UE_COUNT is incremented and UE_LOG records the first error since the
+core reset. When several ways are bad, the lowest-numbered is handled and the
+others are found by later passes.
+
+A request reads the region entry of its region index, and the parity check
+covers the whole entry, valid or not, before the tag and bitmap are compared.
+A region entry with a parity error is therefore found by every request with
+that index on either port, whatever its region tag and sector, releases and
+replays included. That index covers one 256th of the channel. The entry
+stays until the next core reset. A merge at that index finds the error when it checks the
+slot and is abandoned with no change, and no request there can start a split,
+so nothing rewrites the entry. Requests that parked behind the lock of the
+merge or split that wrote it replay and get the error result with parked set.
+The pass that finds the error sends no BISnp, so recalled and parked show
+only what the request met before that pass. The bank entries of sectors with
+that index keep their contents. They can still be evicted as victims of
+allocations for other region indices, and a bank parity error in their sets
+is found only by requests with another region index.
 
 Writing CONTROL.inject_parity makes the next bank entry write, in any bank,
 store way 0 of its set with both parity bits inverted. The next pass that
 reads that set, from the macro or from a forwarded update, finds the error.
+
+Writing CONTROL.inject_region_parity makes the next region entry write store
+the entry with both parity bits inverted. Region entries are written only at
+the end of a merge or a split, and the error goes to whichever writes first,
+at any region index. That write puts the same word into both mirrors, so
+requests on both ports find the error. A merge or split that is abandoned,
+and a merge that takes no sector, write no entry and leave the error armed. A
+split that clears the last bit of the bitmap writes an invalid entry, which
+takes the error like any other. MERGE_COUNT or SPLIT_COUNT counts the write
+that took the error, so a request with that index accepted after a ring read
+that shows the new count finds the error. The field is new in this revision
+of the interface. The frozen RTL ignores CONTROL[6], and an ECO adds the
+field.
+
+Each field is armed from the cycle in which its CONTROL write takes effect
+(see Registers), and its error goes to the first write of its kind in a later
+cycle. Writing 1 again while a field is armed adds no second error. The two
+fields are independent of each other. The ports do not show the cycle in
+which a CONTROL write takes effect. When a test must know which write takes
+the region error, arm it while no merge or split can be in flight, for example
+with merge_enable clear and no request outstanding for the last 128 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Outcome
+   * - inject_region_parity armed while a merge or split is in flight,
+       before the cycle of its entry write
+     - That write takes the error.
+   * - inject_region_parity armed in the cycle of a region entry write
+     - That write has good parity, and the next region entry write takes the
+       error.
+   * - One CONTROL write with inject_parity and inject_region_parity set
+     - Both are armed. The next bank entry write takes the bank error and the
+       next region entry write takes the region error, in whichever order
+       they come.
+   * - A core reset while a field is armed
+     - Nothing is injected (see Core reset). Arm the field again after init.
+   * - A CONTROL write during core reset or init
+     - Status 1, and nothing is armed.
+   * - A core reset after the region error was written
+     - Init clears the entry, and requests with that index are served
+       normally again.
+   * - A ring reset alone while a field is armed
+     - The field stays armed (see Ring reset).
 
 Result flags
 ------------
@@ -830,8 +894,8 @@ two in one cycle. Use this order to step a reference model sector by sector.
      - The host request takes effect first.
    * - A release for a sector on which other requests are parked
      - The release takes effect at once, ahead of them.
-   * - A new request that finds a parity error in its set while requests for
-       its sector are parked
+   * - A new request that finds a parity error in its set or its region entry
+       while requests for its sector are parked
      - It takes effect at once with the uncorrectable error result, ahead of
        them, because the parity check comes before the tracker check (see
        Decisions).
@@ -911,7 +975,8 @@ keeps.
      - CONTROL
      - RW
      - [3:0] host_enable (reset 0xF), [4] merge_enable (reset 1),
-       [5] inject_parity (write 1 to arm, reads as 0)
+       [5] inject_parity (write 1 to arm, reads as 0),
+       [6] inject_region_parity (write 1 to arm, reads as 0)
    * - 0x02
      - STATUS
      - RO
@@ -920,7 +985,8 @@ keeps.
    * - 0x03
      - UE_COUNT
      - RO, saturating
-     - Parity errors found
+     - Passes that found a parity error in a bank entry or a region entry,
+       on either port (one for each result with the uncorrectable error flag)
    * - 0x04
      - UE_LOG
      - RO
@@ -954,8 +1020,10 @@ keeps.
 
 A write to a read-only register or an access to an unknown address gets
 status 2 and has no effect. Every access while the core is in reset or init
-gets status 1. The epoch is CORE_RESETS[1:0]. It changes only while the core
-is in reset or init, and it survives a ring reset alone.
+gets status 1. A write to CONTROL takes effect in one ``clk`` cycle, after
+its request frame has arrived and before its response frame leaves. The epoch
+is CORE_RESETS[1:0]. It changes only while the core is in reset or init, and
+it survives a ring reset alone.
 
 Contracts
 ---------
@@ -1060,9 +1128,9 @@ sequence then writes zero to all 256 rows of all ten memories in 256 cycles.
 ``hreq_ready``, ``dreq_ready`` and ``birsp_ready`` rise together when it ends,
 no earlier than 258 ``clk`` cycles after ``rst_n`` rises and no later than 262
 ``clk`` cycles plus 10 ``ring_clk`` cycles after it, and the first request can
-be accepted in that cycle. CONTROL returns to its reset value, UE_COUNT,
-UE_LOG and the counters in the core clear, CORE_RESETS is incremented,
-STATUS[1] is set and the epoch advances.
+be accepted in that cycle. CONTROL returns to its reset value with both
+injection fields disarmed, UE_COUNT, UE_LOG and the counters in the core
+clear, CORE_RESETS is incremented, STATUS[1] is set and the epoch advances.
 
 A core reset is part of the system's reset of this channel's coherence. The
 hosts must drop every line of the channel, because the filter no longer knows
@@ -1077,9 +1145,10 @@ Ring reset
 A ring reset alone makes the ring node idle. An access in flight to the core
 is abandoned, and a write may or may not have taken effect. A frame cut off in
 either direction is lost, so reset every node of a chain and the ring master
-together. Core traffic continues, and the core registers, CORE_RESETS and the
-epoch keep their values. STATUS[1] is cleared. ``ring_in_ready`` rises within
-4 ``ring_clk`` cycles after ``ring_rst_n`` rises.
+together. Core traffic continues, and the core registers, an armed
+injection field, CORE_RESETS and the epoch keep their values. STATUS[1] is
+cleared. ``ring_in_ready`` rises within 4 ``ring_clk`` cycles after
+``ring_rst_n`` rises.
 
 Both resets
 ~~~~~~~~~~~
