@@ -308,6 +308,8 @@ class SnoopFilter:
         self.regions = {}
         self.control = CONTROL_RESET
         self.inject_pending = False
+        self.inject_region_pending = False
+        self.control_at_region_write = None
         self.ue_count = 0
         self.ue_log = 0
         self.drop_count = 0
@@ -370,11 +372,22 @@ class SnoopFilter:
         if address != REG_CONTROL:
             return STATUS_BAD_ADDRESS
 
-        # The parity injection bit is a pulse, so it never reads back as set
+        # The parity injection bits are pulses, so they never read back as set
         self.control = data & 0x1F
         if (data >> 5) & 1:
             self.inject_pending = True
+        if (data >> 6) & 1:
+            self.inject_region_pending = True
         return STATUS_OK
+
+    def control_at_next_region_write(self, data, same_cycle=False):
+        """Perform a CONTROL write inside the next region entry write.
+
+        A merge or split runs within one step here, so this places the write
+        while it is in flight: before the cycle of its entry write, or in that
+        cycle when same_cycle is set.
+        """
+        self.control_at_region_write = (data, same_cycle)
 
     def stray_response(self):
         # Every recall retires within its own step, so a BIRsp between steps finds no entry
@@ -483,10 +496,27 @@ class SnoopFilter:
         self._allocate(bank_of(address), set_of(address), fill, None)
 
         region.bitmap &= ~(1 << sector_in_region(address))
-        if region.bitmap == 0:
-            region.valid = 0
-        self.regions[index] = pack_region(region)
+        self._store_region(index, region)
         self.split_count = (self.split_count + 1) & MASK32
+
+    def _store_region(self, index, region):
+        # Write an emptied entry as zero
+        word = pack_region(region) if region.bitmap else 0
+
+        # Take a CONTROL write made while the merge or split was in flight
+        deferred, self.control_at_region_write = self.control_at_region_write, None
+        if deferred is not None and not deferred[1]:
+            self.write_register(REG_CONTROL, deferred[0])
+
+        # Store one word for both mirrors, with the armed error
+        if self.inject_region_pending:
+            word ^= 3 << 35
+            self.inject_region_pending = False
+        self.regions[index] = word
+
+        # A CONTROL write in the cycle of the entry write arms the next one
+        if deferred is not None and deferred[1]:
+            self.write_register(REG_CONTROL, deferred[0])
 
     def _observe(self, address, entry):
         region = address >> 6
@@ -537,7 +567,7 @@ class SnoopFilter:
         if taken == 0:
             return
         region = RegionEntry(1, (candidate.region >> 8) & 0x7FFF, taken, candidate.owner, candidate.state)
-        self.regions[index] = pack_region(region)
+        self._store_region(index, region)
         self.merge_count = (self.merge_count + 1) & MASK32
 
     # Bank filter

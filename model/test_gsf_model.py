@@ -1,5 +1,6 @@
 # Reference model tests
 
+import copy
 import pathlib
 import sys
 
@@ -546,6 +547,296 @@ def test_region_slot_shared_by_two_regions():
     assert filter_model.split_count == 0
     assert filter_model.region_at(REGION << 6).bitmap == 0xFFFF
     assert filter_model.check_invariants() == []
+
+
+# Region parity injection
+
+ARM_REGION = 0x1F | 0x40
+ARM_BOTH = 0x1F | 0x60
+REGION_INDEX = 0x42
+NEXT_REGION = gen_cases.region_base(0x0011, 0x43)
+
+
+def region_word_bad(filter_model, index=REGION_INDEX):
+    return not model.region_parity_ok(filter_model.regions.get(index, 0))
+
+
+def merged(control=None):
+    filter_model = model.SnoopFilter()
+    if control is not None:
+        filter_model.write_register(model.REG_CONTROL, control)
+    stream(filter_model, REGION, 1, RD_E)
+    assert filter_model.merge_count == 1
+    return filter_model
+
+
+def assert_region_error(reply):
+    assert (reply.uncorrectable, reply.grant, reply.retry, reply.snoops) == (1, GRANT_NONE, 0, [])
+
+
+def test_region_injection_reads_as_zero_and_skips_bank_writes():
+    filter_model = model.SnoopFilter()
+    assert filter_model.write_register(model.REG_CONTROL, ARM_REGION) == model.STATUS_OK
+    assert filter_model.read_register(model.REG_CONTROL) == (model.STATUS_OK, 0x1F)
+    host(filter_model, RD_S, 0, sector_in_set(0))
+    host(filter_model, RD_E, 1, sector_in_set(1))
+    assert all(model.entry_parity_ok(word) for word in filter_model.ways[(BANK, SET)])
+    assert filter_model.regions == {}
+    assert filter_model.inject_region_pending
+
+
+def test_region_injection_goes_to_the_merge_write():
+    filter_model = merged(ARM_REGION)
+    word = filter_model.regions[REGION_INDEX]
+    assert word >> 35 == model.parity_pair(word, 35) ^ 3
+    assert model.unpack_region(word) == model.RegionEntry(1, 0x0011, 0xFFFF, 1, E)
+    assert not filter_model.inject_region_pending
+    assert filter_model.read_register(model.REG_UE_COUNT) == (model.STATUS_OK, 0)
+
+
+def test_bad_region_entry_fails_every_request_with_its_index():
+    filter_model = model.SnoopFilter()
+    other = gen_cases.region_line(OTHER_REGION, 5, 2)
+    host(filter_model, RD_E, 2, other)
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    stream(filter_model, REGION, 1, RD_E)
+    assert region_word_bad(filter_model)
+    assert state(filter_model, other) == ([I, I, E, I], [2])
+    ways_before = copy.deepcopy(filter_model.ways)
+
+    # Each request would otherwise be served, split or allocate
+    replies = [
+        host(filter_model, RD_S, 1, gen_cases.region_line(REGION, 4, 1)),
+        host(filter_model, RD_E, 3, gen_cases.region_line(REGION, 4, 1)),
+        host(filter_model, EVICT, 1, gen_cases.region_line(REGION, 9, 0)),
+        host(filter_model, WR_NC, 0, gen_cases.region_line(REGION, 15, 3)),
+        device(filter_model, DRD, gen_cases.region_line(REGION, 0, 0)),
+        device(filter_model, DWR, gen_cases.region_line(REGION, 7, 2)),
+        host(filter_model, RD_S, 0, gen_cases.region_line(OTHER_REGION, 1, 0)),
+        device(filter_model, DWR, other),
+    ]
+    for reply in replies:
+        assert_region_error(reply)
+        assert (reply.parked, reply.recalled) == (0, 0)
+    assert filter_model.ways == ways_before
+    assert (filter_model.split_count, filter_model.recall_count) == (0, 0)
+
+    # Counted once a pass from either port, logged with bank and way zero
+    assert filter_model.read_register(model.REG_UE_COUNT) == (model.STATUS_OK, len(replies))
+    assert filter_model.read_register(model.REG_UE_LOG) == (model.STATUS_OK, 1 << 31 | 1 << 12 | REGION_INDEX)
+
+    # A disabled host and an address error come first and are not counted
+    filter_model.write_register(model.REG_CONTROL, 0x1E)
+    reply = host(filter_model, RD_S, 0, gen_cases.region_line(REGION, 4, 0))
+    assert (reply.uncorrectable, reply.grant) == (0, GRANT_NONE)
+    reply = host(filter_model, RD_S, 1, gen_cases.region_line(REGION, 4, 0) | 1 << 29)
+    assert (reply.uncorrectable, reply.address_error) == (0, 1)
+    assert filter_model.ue_count == len(replies)
+
+    # Other region indices are served as before
+    reply = host(filter_model, RD_E, 2, gen_cases.region_line(NEXT_REGION, 4, 0))
+    assert (reply.uncorrectable, reply.grant) == (0, GRANT_E)
+
+
+def test_region_injection_goes_to_a_split_and_its_request_finds_it():
+    filter_model = merged()
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    address = gen_cases.region_line(REGION, 6, 2)
+    reply = host(filter_model, RD_S, 0, address)
+
+    # The split wrote its fill and the bad entry, and the replay finds the error
+    assert_region_error(reply)
+    assert (reply.parked, reply.recalled) == (1, 0)
+    assert filter_model.split_count == 1
+    assert region_word_bad(filter_model)
+    assert model.unpack_region(filter_model.regions[REGION_INDEX]).bitmap == 0xFFFF & ~(1 << 6)
+    assert state(filter_model, address) == ([E, E, E, E], [1])
+
+    # The sector split out keeps its bank entry
+    reply = device(filter_model, DRD, address)
+    assert_region_error(reply)
+    assert state(filter_model, address) == ([E, E, E, E], [1])
+    assert filter_model.ue_count == 2
+
+
+def test_emptying_split_takes_the_region_error():
+    filter_model = merged()
+    for sector in range(15):
+        device(filter_model, DRD, gen_cases.region_line(REGION, sector, 0))
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    reply = device(filter_model, DRD, gen_cases.region_line(REGION, 15, 0))
+    assert_region_error(reply)
+    assert filter_model.regions[REGION_INDEX] == 3 << 35
+    assert filter_model.split_count == 16
+
+    # Sectors now in the banks are not recalled
+    address = gen_cases.region_line(REGION, 3, 1)
+    assert state(filter_model, address) == ([S, E, E, E], [1])
+    reply = device(filter_model, DRD, address)
+    assert_region_error(reply)
+    assert state(filter_model, address) == ([S, E, E, E], [1])
+
+
+def test_abandoned_merge_leaves_region_injection_armed():
+    filter_model = merged()
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    stream(filter_model, OTHER_REGION, 2, RD_E)
+    assert filter_model.merge_count == 1
+    assert not region_word_bad(filter_model)
+    assert filter_model.inject_region_pending
+
+    # The next split takes it
+    assert_region_error(device(filter_model, DRD, gen_cases.region_line(REGION, 2, 0)))
+    assert region_word_bad(filter_model)
+
+
+def test_merge_that_takes_no_sector_leaves_region_injection_armed():
+    filter_model = model.SnoopFilter()
+    filter_model.write_register(model.REG_CONTROL, 0x0F | 0x40)
+    stream(filter_model, REGION, 1, RD_E)
+
+    # Evict every sector of the region while the detector still holds it
+    for sector in range(16):
+        address = gen_cases.region_line(REGION, sector, 0)
+        bank = model.bank_of(address)
+        set_index = model.set_of(address)
+        for number in range(4):
+            host(filter_model, RD_S, 3, model.sector_address(bank, set_index, 0x10000 | (number << 10)))
+        assert filter_model.entry_at(address) is None
+    assert filter_model.candidate.bitmap == 0xFFFF
+
+    # The merge finds no complete sector and writes nothing
+    filter_model.write_register(model.REG_CONTROL, 0x1F)
+    host(filter_model, RD_NC, 0, gen_cases.region_line(NEXT_REGION, 0, 0))
+    assert filter_model.candidate is None
+    assert (filter_model.merge_count, filter_model.regions) == (0, {})
+    assert filter_model.inject_region_pending
+    stream(filter_model, NEXT_REGION, 2, RD_E)
+    assert region_word_bad(filter_model, REGION_INDEX + 1)
+
+
+def test_bad_region_entry_is_not_rewritten_by_a_merge_or_split():
+    filter_model = merged()
+    filter_model.write_register(model.REG_CONTROL, 0x0F)
+    stream(filter_model, OTHER_REGION, 2, RD_E)
+    assert filter_model.candidate.bitmap == 0xFFFF
+    filter_model.write_register(model.REG_CONTROL, 0x0F | 0x40)
+    assert_region_error(device(filter_model, DRD, gen_cases.region_line(REGION, 8, 0)))
+    bad_word = filter_model.regions[REGION_INDEX]
+
+    # A merge waiting on the slot is abandoned once merges are enabled again
+    filter_model.write_register(model.REG_CONTROL, 0x1F)
+    host(filter_model, RD_S, 0, gen_cases.region_line(NEXT_REGION, 0, 0))
+    assert filter_model.candidate is None
+    assert filter_model.merge_count == 1
+    assert state(filter_model, gen_cases.region_line(OTHER_REGION, 3, 0)) == ([E, E, E, E], [2])
+
+    # Requests that would split are failed instead
+    assert_region_error(host(filter_model, RD_E, 3, gen_cases.region_line(REGION, 1, 0)))
+    assert_region_error(host(filter_model, RD_S, 0, gen_cases.region_line(OTHER_REGION, 3, 0)))
+    assert filter_model.split_count == 1
+    assert filter_model.regions[REGION_INDEX] == bad_word
+
+
+def test_second_arming_adds_no_second_region_error():
+    filter_model = model.SnoopFilter()
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    stream(filter_model, REGION, 1, RD_E)
+    stream(filter_model, NEXT_REGION, 2, RD_S)
+    assert filter_model.merge_count == 2
+    assert region_word_bad(filter_model, REGION_INDEX)
+    assert not region_word_bad(filter_model, REGION_INDEX + 1)
+
+
+def test_region_injection_armed_during_a_merge_goes_to_its_write():
+    filter_model = model.SnoopFilter()
+    filter_model.control_at_next_region_write(ARM_REGION)
+    stream(filter_model, REGION, 1, RD_E)
+    assert region_word_bad(filter_model)
+    assert not filter_model.inject_region_pending
+
+
+def test_region_injection_armed_with_the_write_goes_to_the_next():
+    filter_model = model.SnoopFilter()
+    filter_model.control_at_next_region_write(ARM_REGION, same_cycle=True)
+    stream(filter_model, REGION, 1, RD_E)
+    assert not region_word_bad(filter_model)
+    assert filter_model.inject_region_pending
+    reply = device(filter_model, DRD, gen_cases.region_line(REGION, 11, 0))
+    assert_region_error(reply)
+    assert region_word_bad(filter_model)
+
+
+def test_both_injections_in_one_write_go_to_their_own_writes():
+    filter_model = merged()
+    filter_model.write_register(model.REG_CONTROL, ARM_BOTH)
+    assert filter_model.read_register(model.REG_CONTROL) == (model.STATUS_OK, 0x1F)
+
+    # The split's fill is the next bank write and its entry the next region write
+    address = gen_cases.region_line(REGION, 5, 0)
+    bank = model.bank_of(address)
+    set_index = model.set_of(address)
+    assert_region_error(device(filter_model, DRD, address))
+    assert not model.entry_parity_ok(filter_model.ways[(bank, set_index)][0])
+    assert region_word_bad(filter_model)
+    assert not (filter_model.inject_pending or filter_model.inject_region_pending)
+
+    # The bank error is found from another region index on the same set
+    neighbour = address ^ (1 << 12) ^ (1 << 20)
+    assert (model.bank_of(neighbour), model.set_of(neighbour)) == (bank, set_index)
+    assert model.region_index_of(neighbour) != REGION_INDEX
+    reply = host(filter_model, RD_S, 2, neighbour)
+    assert (reply.uncorrectable, reply.grant, reply.recalled) == (1, GRANT_NONE, 1)
+    assert reply.snoops == [(BISNP_INV_BLK, host_id, address) for host_id in range(4)]
+    assert filter_model.ue_count == 2
+    assert filter_model.ue_log == 1 << 31 | 1 << 12 | REGION_INDEX
+
+
+def test_region_error_is_not_logged_after_an_earlier_bank_error():
+    filter_model = merged()
+    host(filter_model, RD_S, 0, sector_in_set(0))
+    filter_model.write_register(model.REG_CONTROL, 0x3F)
+    host(filter_model, RD_S, 1, sector_in_set(0, 1))
+    assert host(filter_model, RD_E, 2, sector_in_set(0)).uncorrectable == 1
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    assert_region_error(device(filter_model, DRD, gen_cases.region_line(REGION, 12, 0)))
+    assert_region_error(host(filter_model, RD_NC, 1, gen_cases.region_line(REGION, 13, 0)))
+    assert filter_model.ue_count == 3
+    assert filter_model.ue_log == 1 << 31 | BANK << 8 | SET
+
+
+def test_core_reset_disarms_region_injection():
+    filter_model = model.SnoopFilter()
+    filter_model.write_register(model.REG_CONTROL, ARM_BOTH)
+    filter_model.core_reset()
+    host(filter_model, RD_S, 0, sector_in_set(0))
+    stream(filter_model, REGION, 1, RD_E)
+    assert filter_model.merge_count == 1
+    assert not region_word_bad(filter_model)
+    assert all(model.entry_parity_ok(word) for word in filter_model.ways[(BANK, SET)])
+
+
+def test_core_reset_clears_a_bad_region_entry():
+    filter_model = merged(ARM_REGION)
+    filter_model.core_reset()
+    assert filter_model.regions == {}
+    assert (filter_model.ue_count, filter_model.ue_log) == (0, 0)
+    reply = host(filter_model, RD_E, 3, gen_cases.region_line(REGION, 4, 0))
+    assert (reply.uncorrectable, reply.grant) == (0, GRANT_E)
+
+    # Arming after the reset works as before
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    stream(filter_model, REGION, 1, RD_E)
+    assert region_word_bad(filter_model)
+
+
+def test_ring_reset_leaves_region_injection_armed():
+    filter_model = model.SnoopFilter()
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    filter_model.ring_reset()
+    stream(filter_model, REGION, 1, RD_E)
+    assert region_word_bad(filter_model)
 
 
 # Registers
