@@ -663,11 +663,20 @@ def test_emptying_split_takes_the_region_error():
     filter_model = merged()
     for sector in range(15):
         device(filter_model, DRD, gen_cases.region_line(REGION, sector, 0))
-    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    filter_model.write_register(model.REG_CONTROL, 0x0F)
+    stream(filter_model, OTHER_REGION, 2, RD_E)
+    filter_model.write_register(model.REG_CONTROL, 0x0F | 0x40)
     reply = device(filter_model, DRD, gen_cases.region_line(REGION, 15, 0))
     assert_region_error(reply)
     assert filter_model.regions[REGION_INDEX] == 3 << 35
     assert filter_model.split_count == 16
+
+    # The invalid entry still stops a merge into its slot
+    filter_model.write_register(model.REG_CONTROL, 0x1F)
+    host(filter_model, RD_NC, 0, gen_cases.region_line(NEXT_REGION, 0, 0))
+    assert filter_model.candidate is None
+    assert filter_model.merge_count == 1
+    assert filter_model.regions[REGION_INDEX] == 3 << 35
 
     # Sectors now in the banks are not recalled
     address = gen_cases.region_line(REGION, 3, 1)
