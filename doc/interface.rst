@@ -706,16 +706,16 @@ A request reads the region entry of its region index, and the parity check
 covers the whole entry, valid or not, before the tag and bitmap are compared.
 A region entry with a parity error is therefore found by every request with
 that index on either port, whatever its region tag and sector, releases and
-replays included. That index covers one 256th of the channel. The entry
-stays until the next core reset. A merge at that index finds the error when it checks the
-slot and is abandoned with no change, and no request there can start a split,
-so nothing rewrites the entry. Requests that parked behind the lock of the
-merge or split that wrote it replay and get the error result with parked set.
-The pass that finds the error sends no BISnp, so recalled and parked show
-only what the request met before that pass. The bank entries of sectors with
-that index keep their contents. They can still be evicted as victims of
-allocations for other region indices, and a bank parity error in their sets
-is found only by requests with another region index.
+replays included. That index covers one 256th of the channel. The entry stays
+until the next core reset. A merge at that index finds the error when it
+checks the slot and is abandoned with no change, and no request there can
+start a split, so nothing rewrites the entry. Requests that parked behind the
+lock of the merge or split that wrote it replay and get the error result with
+parked set. The pass that finds the error sends no BISnp, so recalled and
+parked show only what the request met before that pass. The bank entries of
+sectors with that index keep their contents. They can still be evicted as
+victims of allocations for other region indices, and a bank parity error in
+their sets is found only by requests with another region index.
 
 Writing CONTROL.inject_parity makes the next bank entry write, in any bank,
 store way 0 of its set with both parity bits inverted. The next pass that
