@@ -319,3 +319,158 @@ Cases found in the RTL after the reviews, by its tests or by reading it.
        * test=parity, parity in a park chain (error in the chain's own
          sector and in another sector, six offsets)
        * Run F5, every run on seeds 1 to 8 from zero and random start values
+
+Review of the region entry parity injection
+-------------------------------------------
+
+An outside review, given only the requirements and the change to the
+interface that adds CONTROL.inject_region_parity, worked cases through that
+change and found none that loses coherence or deadlocks, and the twelve
+faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A request parks on its own recall, and a split at its region index
+       stores an injected error before it replays. One paragraph applied the
+       recall's effect to its bank entry, another kept those entries as they
+       were, and a victim recall or a bank error in the way was left open.
+     - major
+     - A replay that finds a parity error, in its set or its region entry,
+       applies no effect, and a region entry error changes nothing. A
+       replay always follows a recall of its own sector, never a victim
+       recall. The RTL of releases up to 1.1 writes the effect on such a
+       replay, against the rule of release 1.1 that a region entry error
+       changes nothing, and is changed to write nothing there.
+     - * Model test test_replay_that_finds_a_region_error_applies_no_effect
+       * Planned: test=parity, region parity injection step
+   * - G2
+     - The arming rows depend on a cycle that the ports do not show.
+       Requests at the index between the arming write and the ring read of
+       the new count had no stated result, and the recipe's 128 cycles were
+       not derived and did not require merge_enable to be clear beforehand.
+     - major
+     - The interface gives the interval from the request frame to the
+       response frame, in which a region entry write may or may not take the
+       error. Requests accepted after a ring read that shows the count find
+       the error, and earlier ones may get either result, also in Merges.
+       The recipe clears merge_enable in an earlier write and waits 64 quiet
+       cycles, from the bound on a merge without replays.
+     - * Model tests test_region_injection_armed_during_a_merge_goes_to_its_write
+         and test_region_injection_armed_with_the_write_goes_to_the_next
+       * Planned: test=parity, region parity injection step, following the
+         recipe
+   * - G3
+     - Requests in two banks need splits in the same cycle with the field
+       armed. Which entry write comes first, and whether two can share a
+       cycle, was not stated.
+     - major
+     - The slice runs one merge or split at a time, so region entry writes
+       never share a cycle. A split starts ahead of a merge and the lower
+       bank's split ahead of the other, whose request parks and replays
+       after it. The RTL already does this.
+     - Planned
+   * - G4
+     - A second 1 that takes effect in the cycle of the write that takes the
+       first error, a read-modify-write that writes the field as 0, and a
+       ring reset that cuts off the arming write left the armed state open.
+     - major
+     - A 1 in the cycle of a region entry write arms the next write, so a
+       second error follows when one was armed. Writing 0 leaves a field as
+       it is. After a cut-off CONTROL write, you write the field again
+       before the next write of its kind, and it is then armed once. The RTL
+       already does this.
+     - * Model tests
+         test_region_injection_rearmed_by_the_consuming_write_gives_a_second_error,
+         test_writing_zero_leaves_both_injections_armed and
+         test_second_arming_adds_no_second_region_error
+       * Planned: test=parity, region parity injection step, for the ring
+         reset
+   * - G5
+     - The first two errors since a core reset are found in the same cycle,
+       one on each port in different banks, and UE_LOG named no winner.
+     - major
+     - Of errors found in the same cycle, UE_LOG records the one in the
+       lowest-numbered bank, as the RTL does. Two requests accepted in one
+       cycle that both take 6 cycles find their errors in the same cycle.
+       Reading the RTL for this case showed that it logged the bank of the
+       pass and the lowest bad way for a region entry error, where the
+       interface gives zero, and it is changed to write both as zero.
+     - Planned: test=parity, region parity injection step
+   * - G6
+     - A split writes the bad entry, and its own request or one parked behind
+       its lock replays. A forwarded copy with good parity would give a
+       normal result.
+     - major
+     - Region entries are never forwarded. Every pass reads the mirror of
+       its port, and neither port reads in the cycle of a mirror write, so
+       every later pass finds the error. The RTL already does this.
+     - * Model test test_region_injection_goes_to_a_split_and_its_request_finds_it
+       * Planned: test=parity, region parity injection step
+   * - G7
+     - With both fields armed, it was not stated which passes count as a
+       bank entry write (a merge's take-out, a split's fill, a recall effect,
+       a victim overwrite).
+     - major
+     - A bank entry write is a pass that changes an entry of its set, and
+       the interface lists them. A pass that changes nothing writes nothing,
+       and of banks writing in one cycle the lowest-numbered takes the
+       error, as in the RTL.
+     - Model tests
+       test_bank_injection_skips_a_pass_that_changes_nothing_and_takes_a_merge_take_out
+       and test_both_injections_in_one_write_go_to_their_own_writes
+   * - G8
+     - A merge checks a slot with a parity error. Whether it counts, logs or
+       is tried again was not stated.
+     - minor
+     - It is abandoned as when the slot is valid, is not counted in UE_COUNT
+       or UE_LOG, and is not tried again.
+     - Model tests test_merge_abandoned_on_a_bad_slot_counts_nowhere and
+       test_bad_region_entry_is_not_rewritten_by_a_merge_or_split
+   * - G9
+     - "Every request with that index" included requests from a disabled
+       host and requests with an address or opcode error.
+     - minor
+     - Only requests that pass checks 1 and 2 of Decisions find the error.
+     - Model test test_bad_region_entry_fails_every_request_with_its_index
+   * - G10
+     - Init writes all 256 rows of both mirrors, which contradicted "written
+       only at the end of a merge or a split".
+     - minor
+     - The rule now says "outside init", and init never takes the error. A
+       core reset disarms the field, and the RTL inverts the word before the
+       init data is selected.
+     - Model tests test_core_reset_disarms_region_injection and
+       test_core_reset_clears_a_bad_region_entry
+   * - G11
+     - Three rows of the injection table repeated Core reset, Registers and
+       Ring reset, and the new timing of a CONTROL write bound every field
+       without saying whether that was a change.
+     - minor
+     - The rows are removed, so each rule is stated once. The timing holds
+       for every field and is how releases up to 1.1 behave, and an access
+       with status 1 has no effect.
+     - * Model tests test_core_reset_disarms_region_injection and
+         test_ring_reset_leaves_region_injection_armed
+       * test=ring, accesses during core init
+   * - G12
+     - One bad region index gives an error for every request to 1/256 of
+       the channel on both ports, and UE_COUNT had no stated width or
+       saturation for two passes in one cycle.
+     - minor
+     - UE_COUNT is 32 bits, counts both passes of a cycle and stops at
+       0xFFFF_FFFF. The RTL of releases up to 1.1 counts through a two-bit
+       backlog that wraps, so errors found twice a cycle for more than three
+       cycles are lost. It is changed to add both passes directly.
+     - * Model test test_ue_count_saturates_and_recall_count_wraps (one
+         pass at a time)
+       * Planned: test=parity, region parity injection step, with the bad
+         index hit from both ports for more than three cycles
+       * Saturation itself needs 2\ :sup:`32` errors and is not simulated

@@ -670,7 +670,10 @@ Recall effects
 
 When every BIRsp of a recall is in, the parked request replays. The decide
 stage first applies the snoop's effect, only where it still lowers the state,
-and then decides normally, which finds no conflict.
+and then decides normally, which finds no conflict. A replay that finds a
+parity error, in its set or in its region entry, applies no effect. The
+entry then keeps hosts that may have dropped the line, which only
+over-approximates.
 
 .. list-table::
    :header-rows: 1
@@ -695,78 +698,102 @@ invalidates that way and sends BISNP_INV_BLK for the sector rebuilt from the
 way as read to every enabled host, from the pass's own recall queue entry. A
 release has no entry, so it leaves the way as it is and only reports the
 error. A parity error in the region entry is checked first and changes
-nothing, except that a request replaying after its own recall still applies
-that recall's effect to its bank entry (see Recall effects). In every case
-the result has the uncorrectable error flag and grant 0, nothing else
-changes, UE_COUNT is incremented and UE_LOG records the first error since the
-core reset. When several ways are bad, the lowest-numbered is handled and the
-others are found by later passes.
+nothing, also for a replay (see Recall effects). In every case the result has
+the uncorrectable error flag and grant 0, nothing else changes, UE_COUNT is
+incremented and UE_LOG records the first error since the core reset. When
+several ways are bad, the lowest-numbered is handled and the others are found
+by later passes.
 
 A request reads the region entry of its region index, and the parity check
 covers the whole entry, valid or not, before the tag and bitmap are compared.
 A region entry with a parity error is therefore found by every request with
-that index on either port, whatever its region tag and sector, releases and
-replays included. That index covers one 256th of the channel. The entry stays
-until the next core reset. A merge at that index finds the error when it
-checks the slot and is abandoned with no change, and no request there can
-start a split, so nothing rewrites the entry. Requests that parked behind the
-lock of the merge or split that wrote it replay and get the error result with
-parked set. The pass that finds the error sends no BISnp, so recalled and
-parked show only what the request met before that pass. The bank entries of
-sectors with that index keep their contents. They can still be evicted as
-victims of allocations for other region indices, and a bank parity error in
-their sets is found only by requests with another region index.
+that index that passes checks 1 and 2 of Decisions, on either port, whatever
+its region tag and sector, releases and replays included. That index covers
+one 256th of the channel. The pass that finds the error sends no BISnp, so
+recalled and parked show only what the request met before that pass. The
+entry stays until the next core reset. No request with that index can start a
+split. A merge at that index finds the error when it checks the slot and is
+abandoned with no change, as when the slot is valid. It is not counted in
+UE_COUNT or UE_LOG and is not tried again, so nothing rewrites the entry. The
+bank entries of sectors with that index keep their contents. They can still
+be evicted as victims of allocations for other region indices, and a bank
+parity error in their sets is found only by requests with another region
+index.
 
-Writing CONTROL.inject_parity makes the next bank entry write, in any bank,
-store way 0 of its set with both parity bits inverted. The next pass that
-reads that set, from the macro or from a forwarded update, finds the error.
+Writing 1 to CONTROL.inject_parity makes the next bank entry write store way
+0 of its set with both parity bits inverted. A bank entry write is a pass
+that changes an entry of its set: an allocation, a decision or recall effect
+that changes a line state or a sharer vector, the invalidation of a bad way,
+the take-out of a sector by a merge and the fill of a split. A pass that
+changes no entry writes nothing, and init writes are not bank entry writes.
+When passes in several banks write in the same cycle, the lowest-numbered
+bank takes the error. The next pass that reads that set, from the macro or
+from a forwarded update, finds the error.
 
-Writing CONTROL.inject_region_parity makes the next region entry write store
-the entry with both parity bits inverted. Region entries are written only at
-the end of a merge or a split, and the error goes to whichever writes first,
-at any region index. That write puts the same word into both mirrors, so
-requests on both ports find the error. A merge or split that is abandoned,
-and a merge that takes no sector, write no entry and leave the error armed. A
-split that clears the last bit of the bitmap writes an invalid entry, which
-takes the error like any other. MERGE_COUNT or SPLIT_COUNT counts the write
-that took the error, so a request with that index accepted after a ring read
-that shows the new count finds the error. The field is new in this revision
-of the interface. The frozen RTL ignores CONTROL[6], and an ECO adds the
-field.
+Writing 1 to CONTROL.inject_region_parity makes the next region entry write
+store the entry with both parity bits inverted. Outside init, which never
+takes the error, region entries are written only at the end of a merge or a
+split, and one write puts the same word into both mirrors, so requests on
+both ports find the error. Each region entry write adds one to
+MERGE_COUNT or SPLIT_COUNT. A merge or split that is abandoned, and a merge
+that takes no sector, write no entry and leave the error armed. A split that
+clears the last bit of the bitmap writes an invalid entry, which takes the
+error like any other. Region entries are never forwarded. Every pass reads
+its entry from the mirror of its port, and neither port reads in the cycle of
+a mirror write, so every pass issued after the write finds the error. That
+includes the replay of the request that caused the split and of the requests
+parked behind the lock, which get the error result with parked set.
 
-Each field is armed from the cycle in which its CONTROL write takes effect
-(see Registers), and its error goes to the first write of its kind in a later
-cycle. Writing 1 again while a field is armed adds no second error. The two
-fields are independent of each other. The ports do not show the cycle in
-which a CONTROL write takes effect. When a test must know which write takes
-the region error, arm it while no merge or split can be in flight, for example
-with merge_enable clear and no request outstanding for the last 128 cycles.
+A field is armed in the cycle in which its CONTROL write takes effect (see
+Registers). Writing 0 leaves a field as it is, so a read-modify-write of
+CONTROL, which reads both fields as 0, disarms neither. The two fields are
+independent of each other. The table gives the outcome for
+inject_region_parity and region entry writes, and inject_parity behaves in
+the same way toward bank entry writes.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Event
+   * - The field takes effect
      - Outcome
-   * - inject_region_parity armed while a merge or split is in flight,
-       before the cycle of its entry write
-     - That write takes the error.
-   * - inject_region_parity armed in the cycle of a region entry write
-     - That write has good parity, and the next region entry write takes the
-       error.
-   * - One CONTROL write with inject_parity and inject_region_parity set
+   * - in a cycle without a region entry write, for example while a merge
+       or split is in flight before the cycle of its entry write
+     - The first region entry write in a later cycle takes the error.
+   * - in the cycle of a region entry write, the field not armed before
+     - That write has good parity, and the next region entry write takes
+       the error.
+   * - in the cycle of a region entry write, the field armed before
+     - That write takes the earlier error, and the next region entry write
+       takes a second one.
+   * - in a cycle without a region entry write, the field armed before
+     - No second error. The next region entry write takes the one error.
+   * - in the same CONTROL write as inject_parity
      - Both are armed. The next bank entry write takes the bank error and the
        next region entry write takes the region error, in whichever order
        they come.
-   * - A core reset while a field is armed
-     - Nothing is injected (see Core reset). Arm the field again after init.
-   * - A CONTROL write during core reset or init
-     - Status 1, and nothing is armed.
-   * - A core reset after the region error was written
-     - Init clears the entry, and requests with that index are served
-       normally again.
-   * - A ring reset alone while a field is armed
-     - The field stays armed (see Ring reset).
+
+The ports do not show the cycle in which a CONTROL write takes effect, only
+that it lies after the arrival of its request frame and before the departure
+of its response frame. A region entry write in that interval may or may not
+take the error of that CONTROL write, and may or may not leave the field
+armed for the next write. A region entry write after the interval takes the
+error if the field is still armed. Once a ring read shows the count of the
+write that took the error, a request with its index that is accepted after
+the response of that read finds the error. One accepted before that response
+may get its normal result or the error result.
+
+To know which region entry write takes the error, arm the field while no
+merge or split can be in flight. Clear merge_enable in an earlier CONTROL
+write. Once its response frame has left and every request has its result,
+accept no request for at least 64 ``clk`` cycles, then send the arming write,
+and accept no request until its response frame has left. A merge in flight
+when merge_enable was cleared has written its entry by then, because a merge
+lasts at most 64 cycles when no request replays (see Contention and latency,
+condition 4). No merge starts while merge_enable is clear, and a split runs
+only while the request that caused it is outstanding. The first merge or
+split that you then cause takes the error. A later CONTROL write that sets
+merge_enable again leaves the field armed.
 
 Result flags
 ------------
@@ -920,6 +947,12 @@ two in one cycle. Use this order to step a reference model sector by sector.
      - They take turns, since the host port issues one pass a cycle.
    * - A replay on the host side or device side in some cycle
      - That port issues no new request in that cycle.
+   * - Merges and splits that could start in the same cycle (requests in
+       different banks that each need a split, or a split and a merge)
+     - The slice runs one merge or split at a time, so region entry writes
+       never share a cycle. A split starts ahead of a merge, and of two
+       splits the one of the lower-numbered bank. The other request parks,
+       replays after that split, and splits then if it still needs to.
    * - A mirror write (end of a merge or split)
      - Neither port issues a new request in that cycle.
    * - BIRsp that is stale (entry free, other generation, other epoch, host
@@ -949,8 +982,9 @@ sectors are complete for one host h and one state X (all four lines in X and
 V = {h}) and the region slot is free. From then on the region table applies
 to its sectors. Because the moment of a merge depends on internal timing,
 results in a region that may have merged follow either the bank table or the
-region table. Clear merge_enable when a test needs exact outcomes. Splits of
-existing regions still happen.
+region table. Where that merge may have taken an armed region error, they may
+also be the uncorrectable error result (see Parity). Clear merge_enable when a
+test needs exact outcomes. Splits of existing regions still happen.
 
 Registers
 ---------
@@ -986,13 +1020,16 @@ keeps.
      - UE_COUNT
      - RO, saturating
      - Passes that found a parity error in a bank entry or a region entry,
-       on either port (one for each result with the uncorrectable error flag)
+       on either port (one for each result with the uncorrectable error
+       flag). Both passes count when one from each port finds an error in
+       the same cycle, and the count still stops at 0xFFFF_FFFF.
    * - 0x04
      - UE_LOG
      - RO
      - First parity error since the core reset: [31] valid, [12] found in a
        region entry, [11:10] way, [9:8] bank, [7:0] set (region index when
-       [12] is set, with bank and way zero)
+       [12] is set, with bank and way zero). Of errors found in the same
+       cycle, the one in the lowest-numbered bank is recorded.
    * - 0x05
      - DROP_COUNT
      - RO, saturating
@@ -1018,12 +1055,19 @@ keeps.
      - RO, wrapping
      - [7:0] core resets seen by the ring node
 
-A write to a read-only register or an access to an unknown address gets
+A saturating counter stops at 0xFFFF_FFFF, and a wrapping one goes on from
+0. A write to a read-only register or an access to an unknown address gets
 status 2 and has no effect. Every access while the core is in reset or init
-gets status 1. A write to CONTROL takes effect in one ``clk`` cycle, after
-its request frame has arrived and before its response frame leaves. The epoch
-is CORE_RESETS[1:0]. It changes only while the core is in reset or init, and
-it survives a ring reset alone.
+gets status 1 and has no effect. A write to CONTROL takes effect in one
+``clk`` cycle, after its request frame has arrived and before its response
+frame leaves. This holds for every field, as it does in releases up to 1.1.
+Those releases ignore CONTROL[6], which reads as 0 there and has no effect.
+The epoch is CORE_RESETS[1:0]. It changes only while the core is in reset or
+init, and it survives a ring reset alone.
+
+Two passes find their errors in the same cycle when their requests were
+accepted in the same cycle and both have a latency of exactly 6 (see
+Contention and latency).
 
 Contracts
 ---------
@@ -1148,7 +1192,10 @@ either direction is lost, so reset every node of a chain and the ring master
 together. Core traffic continues, and the core registers, an armed
 injection field, CORE_RESETS and the epoch keep their values. STATUS[1] is
 cleared. ``ring_in_ready`` rises within 4 ``ring_clk`` cycles after
-``ring_rst_n`` rises.
+``ring_rst_n`` rises. A CONTROL write cut off in this way may or may not have
+armed the injection fields that it set. Write CONTROL again with those
+fields set before the next write of their kind can take place, and each is
+then armed once (see Parity).
 
 Both resets
 ~~~~~~~~~~~

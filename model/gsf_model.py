@@ -310,6 +310,7 @@ class SnoopFilter:
         self.inject_pending = False
         self.inject_region_pending = False
         self.control_at_region_write = None
+        self.split_at_recall = None
         self.ue_count = 0
         self.ue_log = 0
         self.drop_count = 0
@@ -388,6 +389,15 @@ class SnoopFilter:
         cycle when same_cycle is set.
         """
         self.control_at_region_write = (data, same_cycle)
+
+    def split_during_next_recall(self, address):
+        """Split the sector of address out of its region while the next recall waits.
+
+        A recall finishes within its step here, so this places the split of
+        another request between the recall's BISnps and the replay of the
+        request that made it.
+        """
+        self.split_at_recall = address
 
     def stray_response(self):
         # Every recall retires within its own step, so a BIRsp between steps finds no entry
@@ -498,6 +508,20 @@ class SnoopFilter:
         region.bitmap &= ~(1 << sector_in_region(address))
         self._store_region(index, region)
         self.split_count = (self.split_count + 1) & MASK32
+
+    def _replay_finds_region_error(self, request):
+        address, self.split_at_recall = self.split_at_recall, None
+        if address is not None:
+            index = region_index_of(address)
+            region = unpack_region(self.regions.get(index, 0))
+            assert self.covered(address), "the placed split needs a region sector"
+            self._split(index, region, address)
+
+        index = region_index_of(request.address)
+        if region_parity_ok(self.regions.get(index, 0)):
+            return False
+        self._log_error(1 << 12 | index)
+        return True
 
     def _store_region(self, index, region):
         # Write an emptied entry as zero
@@ -675,6 +699,11 @@ class SnoopFilter:
             if self._recall(decision.opcode, decision.targets, snoop_address):
                 result.parked = True
                 result.recalled = True
+
+            # A replay that finds a region entry error applies no effect
+            if self._replay_finds_region_error(request):
+                result.uncorrectable = True
+                return
             entry = apply_snoop(entry, decision, line)
             decision = decide(request, entry)
             assert isinstance(decision, Decision), "replay after a recall must not recall again"

@@ -848,6 +848,109 @@ def test_ring_reset_leaves_region_injection_armed():
     assert region_word_bad(filter_model)
 
 
+def test_region_injection_rearmed_by_the_consuming_write_gives_a_second_error():
+    filter_model = model.SnoopFilter()
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    filter_model.control_at_next_region_write(ARM_REGION, same_cycle=True)
+    stream(filter_model, REGION, 1, RD_E)
+    assert region_word_bad(filter_model)
+    assert filter_model.inject_region_pending
+    stream(filter_model, NEXT_REGION, 2, RD_S)
+    assert filter_model.merge_count == 2
+    assert region_word_bad(filter_model, REGION_INDEX + 1)
+    assert not filter_model.inject_region_pending
+
+
+def test_writing_zero_leaves_both_injections_armed():
+    filter_model = model.SnoopFilter()
+    filter_model.write_register(model.REG_CONTROL, ARM_BOTH)
+
+    # Clear merge_enable by a read-modify-write, which writes both fields as 0
+    status, value = filter_model.read_register(model.REG_CONTROL)
+    assert (status, value) == (model.STATUS_OK, 0x1F)
+    filter_model.write_register(model.REG_CONTROL, value & ~0x10)
+    assert filter_model.inject_pending and filter_model.inject_region_pending
+
+    # The next bank write and the next region write still take their errors
+    host(filter_model, RD_S, 0, sector_in_set(0))
+    assert not model.entry_parity_ok(filter_model.ways[(BANK, SET)][0])
+    stream(filter_model, REGION, 1, RD_E)
+    assert filter_model.merge_count == 0
+    filter_model.write_register(model.REG_CONTROL, 0x1F)
+    host(filter_model, RD_NC, 0, gen_cases.region_line(NEXT_REGION, 0, 0))
+    assert filter_model.merge_count == 1
+    assert region_word_bad(filter_model)
+
+
+def test_bank_injection_skips_a_pass_that_changes_nothing_and_takes_a_merge_take_out():
+    filter_model = model.SnoopFilter()
+    filter_model.write_register(model.REG_CONTROL, 0x0F)
+    stream(filter_model, REGION, 1, RD_E)
+    first = gen_cases.region_line(REGION, 0, 0)
+    bank = model.bank_of(first)
+    set_index = model.set_of(first)
+    assert filter_model.ways[(bank, set_index)][0] == model.pack_entry(filter_model.entry_at(first))
+
+    # The read changes nothing, so the merge after it takes the error on its first take-out
+    filter_model.write_register(model.REG_CONTROL, 0x3F)
+    reply = host(filter_model, RD_NC, 0, gen_cases.region_line(NEXT_REGION, 0, 0))
+    assert (reply.uncorrectable, reply.grant) == (0, GRANT_NONE)
+    assert filter_model.merge_count == 1
+    assert not filter_model.inject_pending
+    words = filter_model.ways[(bank, set_index)]
+    assert not model.entry_parity_ok(words[0])
+    assert all(model.entry_parity_ok(word) for word in words[1:])
+
+    # A request of another region index on that set finds it
+    neighbour = first ^ (1 << 12) ^ (1 << 20)
+    assert (model.bank_of(neighbour), model.set_of(neighbour)) == (bank, set_index)
+    reply = host(filter_model, RD_S, 2, neighbour)
+    assert (reply.uncorrectable, reply.grant) == (1, GRANT_NONE)
+    assert filter_model.ue_log == 1 << 31 | bank << 8 | set_index
+
+
+def test_merge_abandoned_on_a_bad_slot_counts_nowhere():
+    filter_model = merged()
+    filter_model.write_register(model.REG_CONTROL, 0x0F)
+    stream(filter_model, OTHER_REGION, 2, RD_E)
+    filter_model.write_register(model.REG_CONTROL, 0x0F | 0x40)
+    assert_region_error(device(filter_model, DRD, gen_cases.region_line(REGION, 8, 0)))
+    before = (filter_model.ue_count, filter_model.ue_log, filter_model.merge_count, filter_model.split_count)
+    assert before == (1, 1 << 31 | 1 << 12 | REGION_INDEX, 1, 1)
+
+    # The merge of the other region checks the bad slot, gives up and is not tried again
+    filter_model.write_register(model.REG_CONTROL, 0x1F)
+    for sector in range(2):
+        reply = host(filter_model, RD_S, 0, gen_cases.region_line(NEXT_REGION, sector, 0))
+        assert (reply.uncorrectable, reply.grant) == (0, GRANT_S)
+        assert filter_model.candidate is None
+    after = (filter_model.ue_count, filter_model.ue_log, filter_model.merge_count, filter_model.split_count)
+    assert after == before
+    assert state(filter_model, gen_cases.region_line(OTHER_REGION, 9, 0)) == ([E, E, E, E], [2])
+
+
+def test_replay_that_finds_a_region_error_applies_no_effect():
+    filter_model = merged()
+    tracked = gen_cases.region_line(OTHER_REGION, 5, 0)
+    host(filter_model, RD_E, 2, tracked)
+    assert state(filter_model, tracked) == ([E, I, I, I], [2])
+
+    # A split at the same index writes the bad entry while the read's recall waits
+    filter_model.write_register(model.REG_CONTROL, ARM_REGION)
+    split = gen_cases.region_line(REGION, 6, 0)
+    filter_model.split_during_next_recall(split)
+    reply = host(filter_model, RD_E, 0, tracked)
+    assert (reply.uncorrectable, reply.grant, reply.parked, reply.recalled, reply.retry) == (1, GRANT_NONE, 1, 1, 0)
+    assert reply.snoops == [(BISNP_INV_BLK, 2, tracked & ~3)]
+    assert region_word_bad(filter_model)
+    assert filter_model.split_count == 1
+    assert filter_model.ue_log == 1 << 31 | 1 << 12 | REGION_INDEX
+
+    # Host 2 stays in the entry as if it had kept the line
+    assert state(filter_model, tracked) == ([E, I, I, I], [2])
+    assert state(filter_model, split) == ([E, E, E, E], [1])
+
+
 # Registers
 
 def test_register_reset_values():
