@@ -128,14 +128,14 @@ module gsf_regfile (
     end
   end
 
-  // Keep the first uncorrectable error
+  // Keep the first uncorrectable error, with no bank or way for a region entry
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ue_log_valid <= 1'b0;
       ue_log <= 13'd0;
     end else if (ue_event && !ue_log_valid) begin
       ue_log_valid <= 1'b1;
-      ue_log <= {ue_region, ue_way, ue_bank, ue_set};
+      ue_log <= {ue_region, ue_region ? 4'd0 : {ue_way, ue_bank}, ue_set};
     end
   end
 
