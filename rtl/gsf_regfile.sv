@@ -18,6 +18,7 @@ module gsf_regfile (
 
   input  logic        init_done,
   input  logic        ue_event,
+  input  logic        ue_second,
   input  logic [1:0]  ue_bank,
   input  logic [7:0]  ue_set,
   input  logic [1:0]  ue_way,
@@ -139,6 +140,11 @@ module gsf_regfile (
     end
   end
 
+  // Add both errors of a cycle, stopping at the top
+  logic [32:0] ue_sum;
+
+  assign ue_sum = {1'b0, ue_count} + 33'(ue_event) + 33'(ue_second);
+
   // Event counters, the error counters saturating
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -149,7 +155,7 @@ module gsf_regfile (
       split_count <= 32'd0;
       retry_count <= 32'd0;
     end else begin
-      ue_count <= ue_count + 32'(ue_event && !(&ue_count));
+      ue_count <= ue_sum[32] ? 32'hFFFF_FFFF : ue_sum[31:0];
       drop_count <= drop_count + 32'(drop_event && !(&drop_count));
       recall_count <= recall_count + 32'(recall_event);
       merge_count <= merge_count + 32'(merge_event);

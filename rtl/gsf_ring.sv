@@ -17,6 +17,7 @@ module gsf_ring (
 
   input  logic        init_done,
   input  logic        ue_event,
+  input  logic        ue_second,
   input  logic [1:0]  ue_bank,
   input  logic [7:0]  ue_set,
   input  logic [1:0]  ue_way,
@@ -78,6 +79,7 @@ module gsf_ring (
     .core_resets     (core_resets),
     .init_done       (init_done),
     .ue_event        (ue_event),
+    .ue_second       (ue_second),
     .ue_bank         (ue_bank),
     .ue_set          (ue_set),
     .ue_way          (ue_way),

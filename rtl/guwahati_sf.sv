@@ -91,6 +91,7 @@ module guwahati_sf
   logic       inject_parity;
   logic [1:0] epoch;
   logic       ue_event;
+  logic       ue_second;
   logic [1:0] ue_bank;
   logic [7:0] ue_set;
   logic [1:0] ue_way;
@@ -116,6 +117,7 @@ module guwahati_sf
     .ring_out_data   (ring_out_data),
     .init_done       (init_done),
     .ue_event        (ue_event),
+    .ue_second       (ue_second),
     .ue_bank         (ue_bank),
     .ue_set          (ue_set),
     .ue_way          (ue_way),
@@ -351,6 +353,7 @@ module guwahati_sf
     .bank_ue_region (bank_ue_region),
     .bank_retry     (bank_retry),
     .ue_event       (ue_event),
+    .ue_second      (ue_second),
     .ue_bank        (ue_bank),
     .ue_set         (ue_set),
     .ue_way         (ue_way),
