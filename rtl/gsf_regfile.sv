@@ -30,7 +30,8 @@ module gsf_regfile (
   input  logic        retry_event,
   output logic [3:0]  host_enable,
   output logic        merge_enable,
-  output logic        inject_parity
+  output logic        inject_parity,
+  output logic        inject_region_parity
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4753_4601;
@@ -120,12 +121,14 @@ module gsf_regfile (
       host_enable <= 4'hF;
       merge_enable <= 1'b1;
       inject_parity <= 1'b0;
+      inject_region_parity <= 1'b0;
     end else begin
       if (write_control) begin
         host_enable <= request_data[3:0];
         merge_enable <= request_data[4];
       end
       inject_parity <= write_control && request_data[5];
+      inject_region_parity <= write_control && request_data[6];
     end
   end
 

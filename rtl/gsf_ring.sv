@@ -30,6 +30,7 @@ module gsf_ring (
   output logic [3:0]  host_enable,
   output logic        merge_enable,
   output logic        inject_parity,
+  output logic        inject_region_parity,
   output logic [1:0]  epoch
 );
 
@@ -91,7 +92,8 @@ module gsf_ring (
     .retry_event     (retry_event),
     .host_enable     (host_enable),
     .merge_enable    (merge_enable),
-    .inject_parity   (inject_parity)
+    .inject_parity   (inject_parity),
+    .inject_region_parity (inject_region_parity)
   );
 
   // The count changes only while the core is held in reset, so the core can

@@ -89,6 +89,7 @@ module guwahati_sf
   logic [3:0] host_enable;
   logic       merge_enable;
   logic       inject_parity;
+  logic       inject_region_parity;
   logic [1:0] epoch;
   logic       ue_event;
   logic       ue_second;
@@ -130,6 +131,7 @@ module guwahati_sf
     .host_enable     (host_enable),
     .merge_enable    (merge_enable),
     .inject_parity   (inject_parity),
+    .inject_region_parity (inject_region_parity),
     .epoch           (epoch)
   );
 
@@ -385,6 +387,7 @@ module guwahati_sf
     .init_busy       (init_busy),
     .init_row        (init_row),
     .merge_enable    (merge_enable),
+    .inject_region_parity (inject_region_parity),
     .mirror_read     (mirror_read),
     .mirror_sector   (mirror_sector),
     .region_result   (region_result),
