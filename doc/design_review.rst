@@ -348,7 +348,7 @@ faults below.
        replay always follows a recall of its own sector, never a victim
        recall. The RTL of releases up to 1.1 writes the effect on such a
        replay, against the rule of release 1.1 that a region entry error
-       changes nothing, and is changed to write nothing there.
+       changes nothing. From commit 962aff7 it writes nothing there.
      - * Model test test_replay_that_finds_a_region_error_applies_no_effect
        * Planned: test=parity, region parity injection step
    * - G2
@@ -402,7 +402,7 @@ faults below.
        cycle that both take 6 cycles find their errors in the same cycle.
        Reading the RTL for this case showed that it logged the bank of the
        pass and the lowest bad way for a region entry error, where the
-       interface gives zero, and it is changed to write both as zero.
+       interface gives zero. From commit 5c04766 both are zero.
      - Planned: test=parity, region parity injection step
    * - G6
      - A split writes the bad entry, and its own request or one parked behind
@@ -468,7 +468,7 @@ faults below.
      - UE_COUNT is 32 bits, counts both passes of a cycle and stops at
        0xFFFF_FFFF. The RTL of releases up to 1.1 counts through a two-bit
        backlog that wraps, so errors found twice a cycle for more than three
-       cycles are lost. It is changed to add both passes directly.
+       cycles are lost. From commit 5f04222 it adds both passes directly.
      - * Model test test_ue_count_saturates_and_recall_count_wraps (one
          pass at a time)
        * Planned: test=parity, region parity injection step, with the bad
