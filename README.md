@@ -121,8 +121,16 @@ records:
   draw), each with the reason why no port-level test has caught it.
 - The catch of mutant 0 rests on one bank's schedule in the parity run, so a
   change of that schedule can lose it.
-- Forced writes and region-entry parity errors cannot be injected from the
-  ports of release 1.1.
+- Forced writes cannot be injected from the ports. Region entry parity
+  errors cannot be injected from the ports of release 1.1. The RTL on this
+  branch adds CONTROL.inject_region_parity (CONTROL[6]) for the next
+  release, with its interface, reference model, outside review (section
+  "Review of the region entry parity injection" of "Design review") and
+  the parity run's region entry parity step, which passes on it. That RTL
+  has no layout yet: release 1.2 is to be made from it by a functional ECO
+  on the routed database of release 1.1, which has not landed, so a
+  `make signoff` of this checkout would lay the changed RTL out anew and is
+  not release 1.2.
 - Known faults of release 1.1, none reachable from its ports without a real
   parity error in a region entry: UE_LOG records the bank of the pass and
   the lowest bad way for a region entry error, where the interface gives
