@@ -122,8 +122,8 @@ records:
 - The catch of mutant 0 rests on one bank's schedule in the parity run, so a
   change of that schedule can lose it.
 - Forced writes cannot be injected from the ports. Region entry parity
-  errors cannot be injected from the ports of release 1.1. The RTL on this
-  branch adds CONTROL.inject_region_parity (CONTROL[6]) for the next
+  errors cannot be injected from the ports of release 1.1. The RTL on main
+  adds CONTROL.inject_region_parity (CONTROL[6]) for the next
   release, with its interface, reference model, outside review (section
   "Review of the region entry parity injection" of "Design review") and
   the parity run's region entry parity step, which passes on it. That RTL
