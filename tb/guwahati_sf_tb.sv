@@ -321,9 +321,10 @@ module guwahati_sf_tb;
       report_error($sformatf("a result or BISnp port was held in %0d cycles, so the pause bounds do not apply",
                              ports_held));
     end
-    $display("FIGURE result_pause %0d cycles (bound %0d with BIRsps within %0d cycles)", pause_worst,
-             pause_worst_bound, pause_worst_delay);
-    $display("FIGURE pause_quiet_cycles %0d (bound %0d)", pause_quiet_worst, quiet_bound());
+    $display("longest pause %0d cycles (bound %0d with BIRsps within %0d cycles), %0d quiet (bound %0d)",
+             pause_worst, pause_worst_bound, pause_worst_delay, pause_quiet_worst, quiet_bound());
+    $display("FIGURE result_pause %0d", pause_worst);
+    $display("FIGURE pause_quiet_cycles %0d", pause_quiet_worst);
   endtask
 
   function automatic longint oldest_open();
