@@ -39,11 +39,19 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # their pins out of the spine.
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+# Build like an earlier run where one is named
+# A functional ECO gives the choices of the release's synthesis, so that logic
+# that the change leaves alone comes out in the same cells.
+set like {}
+if {[info exists ::env(SYNTH_GUIDE)] && $::env(SYNTH_GUIDE) ne ""} {
+    set like [list -like $::env(SYNTH_GUIDE)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages {*}$like
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
 report_wns > $out/wns.rpt
 write_register_record $out/registers.tsv
+report_choices > $out/choices.txt
 write_netlist $out/$::env(DESIGN).v
