@@ -43,7 +43,10 @@ RTL_FILES := $(shell sed -e 's/\/\/.*//' -e 's/#.*//' rtl/files.f 2>/dev/null | 
 
 SYNTH_RTL_FILES := $(RTL_FILES)
 
-export PYTHON MACROS DESIGN PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SDC RTL_FILES SYNTH_RTL_FILES
+# Choices of an earlier synthesis for this one to follow, or empty
+SYNTH_GUIDE ?=
+
+export PYTHON MACROS DESIGN PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SDC RTL_FILES SYNTH_RTL_FILES SYNTH_GUIDE
 export FLOW_DIR := $(FLOW)
 export SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
 
@@ -71,8 +74,8 @@ $(MACRO_LEFS) $(MACRO_LIBS): $(VIEWS)/.assembled
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
 .SECONDEXPANSION:
-$(SYNTH)/synth.inputs: rtl/files.f $(RTL_FILES) $(CLOCK_GATE_MAP) tools/synth.tcl $(SDC) $(VIEWS)/.assembled FORCE
-	@$(PYTHON) scripts/stage_inputs.py $@ rtl/files.f $(SYNTH_RTL_FILES) tools/synth.tcl $(SDC) $(MACRO_LEFS) $(MACRO_LIBS) \
+$(SYNTH)/synth.inputs: rtl/files.f $(RTL_FILES) $(CLOCK_GATE_MAP) tools/synth.tcl $(SDC) $(VIEWS)/.assembled $(SYNTH_GUIDE) FORCE
+	@$(PYTHON) scripts/stage_inputs.py $@ rtl/files.f $(SYNTH_RTL_FILES) tools/synth.tcl $(SDC) $(MACRO_LEFS) $(MACRO_LIBS) $(SYNTH_GUIDE) \
 	  --word "$(SLOW_LIBS)" --word "$(DONT_USE)" --word "$(SYNTH_EFFORT)"
 
 $(FLOW)/%.inputs: $$(INPUTS_$$*) FORCE
@@ -259,6 +262,9 @@ timing-report:
 
 # Back end, from the clock tree to the hand-off views
 include flow/backend.mk
+
+# Functional ECO on the released layout
+include flow/functional_eco.mk
 
 # Four-state reset check and scan shift
 xcheck:

@@ -58,3 +58,10 @@ set power_layers {M8 M9}
 
 # Scan
 set scan_chains 16
+
+# Functional ECO
+# Touched paths are repaired to these slacks before routing. They lie under
+# the release's worst setup (13.4 ps) and hold (10.0 ps), so that no path that
+# the ECO leaves alone is repaired.
+set eco_setup_margin 10
+set eco_hold_margin 5

@@ -1,0 +1,963 @@
+#!/usr/bin/env python3
+# Functional ECO difference
+
+import argparse
+import functools
+import gzip
+import hashlib
+import json
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},.;:=#]")
+FUNCTION = re.compile(r"^([A-Z0-9]+)x")
+SYMMETRIC = {"AND2", "AND3", "AND4", "AND5", "OR2", "OR3", "OR4", "OR5", "NAND2", "NAND3", "NAND4", "NAND5",
+             "NOR2", "NOR3", "NOR4", "NOR5", "XOR2", "XNOR2", "MAJ", "MAJI"}
+BUFFERS = {"BUF", "HB1", "HB2", "HB3", "HB4"}
+REGISTER = re.compile(r"^(DFF|SDF)")
+CONSTANT_CELLS = {"TIELO": "0", "TIEHI": "1"}
+
+# Random patterns of the signatures, by the odds of a one at each leaf
+# Skewed odds reach what uniform patterns seldom do, such as two long words
+# that are equal or a counter that is full.
+SEGMENTS = [(2048, 1, 2), (1024, 1, 4), (1024, 3, 4), (1024, 1, 8), (1024, 7, 8),
+            (1024, 1, 16), (1024, 15, 16), (1024, 1, 32), (1024, 31, 32)]
+PATTERNS = sum(size for size, _, _ in SEGMENTS)
+MASK = (1 << PATTERNS) - 1
+
+# Fewest ones or zeros in a signature before it alone may pair a new net with
+# a released one
+STRONG = 64
+
+
+class NetlistError(Exception):
+    pass
+
+
+def progress(message):
+    print(f"eco_diff: {message}", flush=True)
+
+
+# Cell views
+
+def read_pin_directions(lef_paths):
+    directions = {}
+    for path in lef_paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                directions[macro] = {}
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[macro][pin] = words[1].upper()
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return directions
+
+
+def read_functions(liberty_paths):
+    functions = {}
+    for path in liberty_paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as stream:
+            for line in stream:
+                match = re.match(r"\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = match.group(1)
+    return functions
+
+
+def parse_function(text):
+    """Liberty function as a tree of ('not', x), ('and', x, y), ('xor', x, y), ('or', x, y), pins and constants."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^&|()]", text)
+    if "".join(tokens) != re.sub(r"\s+", "", text):
+        raise NetlistError(f"Liberty function '{text}' is not read")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def binary(operators, name, lower):
+        tree = lower()
+        while peek() in operators:
+            take()
+            tree = (name, tree, lower())
+        return tree
+
+    def unary():
+        token = take()
+        if token == "!":
+            return ("not", unary())
+        if token == "(":
+            tree = either()
+            if take() != ")":
+                raise NetlistError(f"Liberty function '{text}' is not read")
+            return tree
+        return token
+
+    def both():
+        return binary(("*", "&"), "and", unary)
+
+    def exclusive():
+        return binary(("^",), "xor", both)
+
+    def either():
+        return binary(("+", "|"), "or", exclusive)
+
+    tree = either()
+    if peek() is not None:
+        raise NetlistError(f"Liberty function '{text}' is not read")
+    return tree
+
+
+def evaluate(tree, values):
+    if isinstance(tree, str):
+        return {"0": 0, "1": MASK}.get(tree, values.get(tree))
+    if tree[0] == "not":
+        return evaluate(tree[1], values) ^ MASK
+    left = evaluate(tree[1], values)
+    right = evaluate(tree[2], values)
+    return left & right if tree[0] == "and" else left ^ right if tree[0] == "xor" else left | right
+
+
+def smt(tree, terms):
+    if isinstance(tree, str):
+        return {"0": "false", "1": "true"}.get(tree) or terms[tree]
+    if tree[0] == "not":
+        return f"(not {smt(tree[1], terms)})"
+    return f"({tree[0]} {smt(tree[1], terms)} {smt(tree[2], terms)})"
+
+
+def function_of(cell):
+    match = FUNCTION.match(cell)
+    return match.group(1) if match else cell
+
+
+# Netlist reading
+
+class Instance:
+    def __init__(self, name, cell):
+        self.name = name
+        self.cell = cell
+        self.pins = {}
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.inputs = set()
+        self.outputs = set()
+        self.instances = {}
+        self.aliases = []
+        self.driver = {}
+        self.loads = defaultdict(list)
+
+
+def parse_netlist(path, top, directions):
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"(?<!\\)//[^\n]*", " ", text)
+    tokens = TOKEN.findall(text)
+    netlist = Netlist(path)
+    widths = {}
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            raise NetlistError(f"{path}: ends early")
+        token = tokens[position]
+        if expected is not None and token != expected:
+            raise NetlistError(f"{path}: expected '{expected}' but found '{token}' at token {position}")
+        position += 1
+        return token
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    # Escaped names take the layout database's form, with brackets escaped
+    def name(token):
+        if not token.startswith("\\"):
+            return token
+        return token[1:].replace("[", "\\[").replace("]", "\\]")
+
+    def span():
+        if peek() != "[":
+            return None
+        take("[")
+        msb = int(take())
+        lsb = msb
+        if peek() == ":":
+            take(":")
+            lsb = int(take())
+        take("]")
+        return msb, lsb
+
+    def bits_of(base, index):
+        if index is not None:
+            return [f"{base}[{index}]"]
+        if base in widths:
+            msb, lsb = widths[base]
+            step = -1 if msb >= lsb else 1
+            return [f"{base}[{bit}]" for bit in range(msb, lsb + step, step)]
+        return [base]
+
+    def expression():
+        token = peek()
+        if token == "{":
+            take("{")
+            bits = []
+            while True:
+                bits.extend(expression())
+                if peek() == ",":
+                    take(",")
+                    continue
+                take("}")
+                return bits
+        if token == ")":
+            return []
+        token = take()
+        if re.match(r"\d+'", token):
+            size, value = token.split("'")
+            digits = bin(int(value[1:].replace("_", ""), {"b": 2, "h": 16, "d": 10, "o": 8}[value[0].lower()]))[2:]
+            digits = digits.zfill(int(size))[-int(size):]
+            return [f"1'b{digit}" for digit in digits]
+        base = name(token)
+        index = None
+        if peek() == "[":
+            take("[")
+            index = int(take())
+            if peek() == ":":
+                raise NetlistError(f"{path}: part selects are not read")
+            take("]")
+        return bits_of(base, index)
+
+    while peek() is not None and peek() != "module":
+        take()
+    take("module")
+    module = name(take())
+    if module != top:
+        raise NetlistError(f"{path}: first module is {module}, not {top}")
+    take("(")
+    while peek() != ")":
+        take()
+    take(")")
+    take(";")
+
+    while True:
+        token = take()
+        if token == "endmodule":
+            break
+        if token in ("input", "output", "inout", "wire"):
+            bus = span()
+            while True:
+                signal = name(take())
+                if bus is not None:
+                    widths[signal] = bus
+                if token == "input":
+                    netlist.inputs.update(bits_of(signal, None))
+                elif token == "output":
+                    netlist.outputs.update(bits_of(signal, None))
+                if peek() == ",":
+                    take(",")
+                    continue
+                take(";")
+                break
+            continue
+        if token == "assign":
+            target = expression()
+            take("=")
+            source = expression()
+            take(";")
+            if len(target) != len(source):
+                raise NetlistError(f"{path}: assign of {len(source)} bits to {len(target)}")
+            netlist.aliases.extend(zip(target, source))
+            continue
+        cell = token
+        instance = Instance(name(take()), cell)
+        take("(")
+        while peek() != ")":
+            take(".")
+            pin = take()
+            take("(")
+            bits = expression()
+            take(")")
+            if len(bits) == 1:
+                instance.pins[pin] = bits[0]
+            else:
+                for offset, bit in enumerate(bits):
+                    instance.pins[f"{pin}[{len(bits) - 1 - offset}]"] = bit
+            if peek() == ",":
+                take(",")
+        take(")")
+        take(";")
+        if cell not in directions:
+            raise NetlistError(f"{path}: no view of cell {cell} ({instance.name})")
+        netlist.instances[instance.name] = instance
+
+    # Drivers and loads of every net
+    for instance in netlist.instances.values():
+        view = directions[instance.cell]
+        for pin, net in instance.pins.items():
+            direction = view.get(pin)
+            if direction is None:
+                raise NetlistError(f"{path}: {instance.cell} has no pin {pin} ({instance.name})")
+            if direction == "OUTPUT":
+                if net in netlist.driver:
+                    raise NetlistError(f"{path}: net {net} has two drivers")
+                netlist.driver[net] = (instance.name, pin)
+            else:
+                netlist.loads[net].append((instance.name, pin))
+    return netlist
+
+
+# Cone values
+
+def register_key(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+
+def digest(*parts):
+    return hashlib.sha1("\0".join(parts).encode()).hexdigest()[:20]
+
+
+def uniform(seed, size):
+    blocks = [hashlib.sha256(seed + index.to_bytes(4, "little")).digest() for index in range((size + 255) // 256)]
+    return int.from_bytes(b"".join(blocks), "little") & ((1 << size) - 1)
+
+
+def pattern(*parts):
+    # Same leaf, same random bits, in either netlist
+    seed = "\0".join(parts).encode()
+    value = 0
+    offset = 0
+    for number, (size, ones, total) in enumerate(SEGMENTS):
+        draws = [uniform(seed + bytes([number, draw]), size) for draw in range(total.bit_length() - 1)]
+        if ones * 2 > total:
+            bits = (1 << size) - 1
+            for draw in draws:
+                bits &= draw
+            bits ^= (1 << size) - 1
+        elif ones * 2 < total:
+            bits = (1 << size) - 1
+            for draw in draws:
+                bits &= draw
+        else:
+            bits = draws[0]
+        value |= bits << offset
+        offset += size
+    return value
+
+
+class Cones:
+    """A value of each net's driving cone, with ports, registers, macros and constants as leaves."""
+
+    def __init__(self, netlist, directions):
+        self.netlist = netlist
+        self.directions = directions
+        self.alias = dict(netlist.aliases)
+        self.values = {}
+
+    def leaf_kind(self, net):
+        if net.startswith("1'b"):
+            return ("constant", net[3:])
+        if net in self.alias:
+            return None
+        if net in self.netlist.inputs:
+            return ("port", net)
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return ("undriven", net)
+        instance = self.netlist.instances[driver[0]]
+        function = function_of(instance.cell)
+        if function in CONSTANT_CELLS:
+            return ("constant", CONSTANT_CELLS[function])
+        if REGISTER.match(instance.cell):
+            return ("register", register_key(instance.name), driver[1])
+        if instance.cell.startswith("fakeram"):
+            return ("macro", instance.name, driver[1])
+        return None
+
+    def inputs_of(self, instance):
+        view = self.directions[instance.cell]
+        return {pin: net for pin, net in instance.pins.items() if view.get(pin) != "OUTPUT"}
+
+    def of(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        visiting = set()
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            kind = self.leaf_kind(current)
+            if kind is not None:
+                self.values[current] = self.leaf(kind)
+                stack.pop()
+                continue
+            if current in self.alias:
+                source = self.alias[current]
+                if source in self.values:
+                    self.values[current] = self.values[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            instance_name, pin = self.netlist.driver[current]
+            instance = self.netlist.instances[instance_name]
+            inputs = self.inputs_of(instance)
+            missing = [source for source in inputs.values() if source not in self.values]
+            if missing:
+                if current in visiting:
+                    raise NetlistError(f"{self.netlist.path}: combinational loop through {current}")
+                visiting.add(current)
+                stack.extend(missing)
+                continue
+            self.values[current] = self.combine(instance, pin, {name: self.values[source] for name, source in inputs.items()})
+            stack.pop()
+        return self.values[net]
+
+
+class Structure(Cones):
+    """Structural hash: the same cells on the same leaves, sizes and thresholds aside."""
+
+    def leaf(self, kind):
+        return digest(*kind)
+
+    def combine(self, instance, pin, inputs):
+        function = function_of(instance.cell)
+        if function in BUFFERS:
+            return inputs["A"]
+        if function in SYMMETRIC:
+            shape = sorted(inputs.values())
+        elif all(re.fullmatch(r"[A-Z]\d*", name) for name in inputs):
+            groups = defaultdict(list)
+            for name, value in inputs.items():
+                groups[name[0]].append(value)
+            shape = sorted(tuple(sorted(group)) for group in groups.values())
+        else:
+            shape = sorted(inputs.items())
+        return digest("cell", function, pin, json.dumps(shape))
+
+
+class Signature(Cones):
+    """Values under the same random patterns at the leaves of both netlists."""
+
+    def __init__(self, netlist, directions, functions, trees):
+        super().__init__(netlist, directions)
+        self.functions = functions
+        self.trees = trees
+
+    def leaf(self, kind):
+        if kind[0] == "constant":
+            return MASK if kind[1] == "1" else 0
+        return pattern(*kind)
+
+    def combine(self, instance, pin, inputs):
+        function = self.functions.get(instance.cell, {}).get(pin)
+        if function is not None:
+            return evaluate(self.trees(function), inputs)
+        # A clock gate's output stands for its inputs, as no pattern runs a clock
+        if function_of(instance.cell) == "ICG":
+            return pattern("gate", *(format(inputs[name], "x") for name in sorted(inputs)))
+        raise NetlistError(f"no function of {instance.cell}/{pin} ({instance.name})")
+
+
+def strong(value):
+    ones = bin(value).count("1")
+    return min(ones, PATTERNS - ones) >= STRONG
+
+
+# Proof of undecided cones
+
+def truth_table(tree, pins):
+    rows = []
+    for row in range(1 << len(pins)):
+        values = {pin: MASK if row >> index & 1 else 0 for index, pin in enumerate(pins)}
+        if evaluate(tree, values) & 1:
+            rows.append("".join(str(row >> index & 1) for index in range(len(pins))))
+    return rows
+
+
+class Prover:
+    """Proves pairs of released and new cones equal, or shows them different, with ABC's cec."""
+
+    def __init__(self, old, new, directions, functions, trees, seconds, folder):
+        self.sides = {"old": (old, Structure(old, directions)), "new": (new, Structure(new, directions))}
+        self.functions = functions
+        self.trees = trees
+        self.seconds = seconds
+        self.folder = Path(folder)
+        self.folder.mkdir(parents=True, exist_ok=True)
+
+    def cones(self, side, nets):
+        """BLIF gates of the cones of these nets, and the leaves that they read."""
+        netlist, cones = self.sides[side]
+        names = {}
+        gates = []
+        leaves = {}
+        stack = list(nets)
+        while stack:
+            current = stack.pop()
+            if current in names:
+                continue
+            kind = cones.leaf_kind(current)
+            if kind is not None:
+                if kind[0] == "constant":
+                    names[current] = f"{side}_const{kind[1]}"
+                    gates.append(f".names {names[current]}" + ("\n1" if kind[1] == "1" else ""))
+                else:
+                    names[current] = "leaf_" + digest(*kind)
+                    leaves[names[current]] = kind
+                continue
+            names[current] = f"{side}_{len(names)}"
+            if current in cones.alias:
+                source = cones.alias[current]
+                gates.append((current, [source], ["1"]))
+                stack.append(source)
+                continue
+            instance_name, pin = netlist.driver[current]
+            instance = netlist.instances[instance_name]
+            inputs = cones.inputs_of(instance)
+            function = self.functions.get(instance.cell, {}).get(pin)
+            if function is not None:
+                tree = self.trees(function)
+            elif function_of(instance.cell) == "ICG":
+                # The same model of a clock gate on both sides
+                tree = ("and", "CLK", ("or", "ENA", "SE"))
+            else:
+                raise NetlistError(f"no function of {instance.cell}/{pin} ({instance.name})")
+            pins = sorted(inputs)
+            gates.append((current, [inputs[name] for name in pins], truth_table(tree, pins)))
+            stack.extend(inputs.values())
+        lines = []
+        for gate in gates:
+            if isinstance(gate, str):
+                lines.append(gate)
+                continue
+            output, sources, rows = gate
+            lines.append(f".names {' '.join(names[source] for source in sources)} {names[output]}")
+            lines.extend(f"{row} 1" for row in rows)
+        return names, lines, leaves
+
+    def write(self, side, pairs, leaves):
+        nets = [pair[0 if side == "old" else 1] for pair in pairs]
+        names, lines, _ = self.cones(side, nets)
+        outputs = [f"endpoint_{index}" for index in range(len(pairs))]
+        body = [f".model {side}", f".inputs {' '.join(sorted(leaves))}", f".outputs {' '.join(outputs)}"]
+        body += lines
+        body += [f".names {names[net]} {output}\n1 1" for net, output in zip(nets, outputs)]
+        path = self.folder / f"{side}.blif"
+        path.write_text("\n".join(body) + "\n.end\n")
+        return path
+
+    def check(self, pairs):
+        leaves = {}
+        for side in ("old", "new"):
+            leaves.update(self.cones(side, [pair[0 if side == "old" else 1] for pair in pairs])[2])
+        old_path = self.write("old", pairs, leaves)
+        new_path = self.write("new", pairs, leaves)
+        try:
+            result = subprocess.run(["yosys-abc", "-c", f"cec -T {self.seconds} {old_path} {new_path}"],
+                                    capture_output=True, text=True, timeout=self.seconds + 120)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise NetlistError(f"the cone proof did not run: {error}")
+        output = result.stdout + result.stderr
+        if "Networks are equivalent" in output:
+            return "equal", []
+        if "NOT EQUIVALENT" in output:
+            match = re.search(r"Verification failed for at least \d+ outputs:\s*(.*)", output)
+            if not match:
+                raise NetlistError(f"the cone proof named no failing output: {output[-400:]}")
+            return "different", [int(name.split("_")[1]) for name in match.group(1).split()]
+        if "UNDECIDED" in output:
+            return "open", []
+        raise NetlistError(f"the cone proof gave no verdict: {output[-400:]}")
+
+    def run(self, pairs):
+        answers = ["equal"] * len(pairs)
+        remaining = list(range(len(pairs)))
+        while remaining:
+            verdict, failing = self.check([pairs[index] for index in remaining])
+            if verdict == "equal":
+                break
+            if verdict == "different":
+                for position in failing:
+                    answers[remaining[position]] = "different"
+                remaining = [index for position, index in enumerate(remaining) if position not in failing]
+                continue
+            # Prove each pair alone where the whole miter stays open
+            for index in remaining:
+                single, _ = self.check([pairs[index]])
+                answers[index] = {"equal": "equal", "different": "different"}.get(single, "unknown")
+            break
+        return answers
+
+
+# Layout references
+
+def quoted(word):
+    if re.fullmatch(r"[A-Za-z0-9_.:/\-]+", word):
+        return word
+    if "{" in word or "}" in word or word.endswith("\\"):
+        raise NetlistError(f"name {word} cannot be written as a Tcl word")
+    return "{" + word + "}"
+
+
+class Resolver:
+    """Finds the released layout's signal for a net of the released synthesis."""
+
+    def __init__(self, old, layout, directions):
+        self.old = old
+        self.layout = layout
+        self.directions = directions
+
+    def reference(self, net):
+        if net.startswith("1'b"):
+            return ("tie", net[3:])
+        if net in self.old.inputs:
+            if net not in self.layout.inputs:
+                return None
+            return ("port", net)
+        driver = self.old.driver.get(net)
+        if driver is not None:
+            instance = self.old.instances[driver[0]]
+            function = function_of(instance.cell)
+            if function in CONSTANT_CELLS:
+                return ("tie", CONSTANT_CELLS[function])
+            placed = self.layout.instances.get(driver[0])
+            if placed is not None and function_of(placed.cell) == function:
+                return ("pin", driver[0], driver[1])
+            if placed is not None and REGISTER.match(placed.cell) and REGISTER.match(instance.cell):
+                return ("pin", driver[0], driver[1])
+            if placed is not None and function_of(placed.cell) in ("ICG",) and function == "ICG":
+                return ("pin", driver[0], driver[1])
+        return None
+
+
+def best_reference(candidates, resolver, old):
+    # Prefer a port, a register or a gate over a buffer
+    def rank(net):
+        driver = old.driver.get(net)
+        if driver is None:
+            return 0
+        return 2 if function_of(old.instances[driver[0]].cell) in BUFFERS else 1
+    for net in sorted(candidates, key=rank):
+        found = resolver.reference(net)
+        if found is not None:
+            return net, found
+    return None, None
+
+
+# Difference
+
+def created_name(net):
+    return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
+
+
+class Difference:
+    """Endpoints whose function changed, and the cells that their new cones need."""
+
+    def __init__(self, old, new, layout, directions, functions):
+        self.old = old
+        self.new = new
+        self.directions = directions
+        self.old_structure = Structure(old, directions)
+        self.new_structure = Structure(new, directions)
+        self.functions = functions
+        self.trees = functools.lru_cache(maxsize=None)(parse_function)
+        self.old_signature = Signature(old, directions, functions, self.trees)
+        self.new_signature = Signature(new, directions, functions, self.trees)
+        self.resolver = Resolver(old, layout, directions)
+        self.layout_names = set(layout.instances)
+
+        # Index the released nets by signature
+        self.by_signature = defaultdict(list)
+        for net in set(old.driver) | set(old.loads) | old.inputs | old.outputs:
+            self.by_signature[self.old_signature.of(net)].append(net)
+        progress(f"released synthesis: {len(old.instances)} cells, {len(self.by_signature)} distinct signatures")
+
+        self.old_registers = {register_key(name): name for name, instance in old.instances.items() if REGISTER.match(instance.cell)}
+        self.new_registers = {register_key(name): name for name, instance in new.instances.items() if REGISTER.match(instance.cell)}
+        self.macros = {name for name, instance in old.instances.items() if instance.cell.startswith("fakeram")}
+        for name, instance in new.instances.items():
+            if instance.cell.startswith("fakeram") and name not in self.macros:
+                raise NetlistError(f"new macro {name}: the ECO adds no macro")
+        for port in new.inputs ^ old.inputs | new.outputs ^ old.outputs:
+            raise NetlistError(f"port {port} is not in both netlists: the ECO keeps the ports")
+        self.matches = {}
+
+    def same(self, old_net, new_net):
+        return self.old_signature.of(old_net) == self.new_signature.of(new_net)
+
+    def undecided(self, old_net, new_net):
+        # A signature of few ones or zeros proves little, so only an equal structure counts
+        return (self.same(old_net, new_net) and not strong(self.new_signature.of(new_net))
+                and self.old_structure.of(old_net) != self.new_structure.of(new_net))
+
+    def match(self, net):
+        """The released net that carries the same signal, with its layout reference, or None."""
+        if net in self.matches:
+            return self.matches[net]
+        value = self.new_signature.of(net)
+        candidates = self.by_signature.get(value, [])
+        if not strong(value):
+            structure = self.new_structure.of(net)
+            candidates = [old_net for old_net in candidates if self.old_structure.of(old_net) == structure]
+        else:
+            structure = self.new_structure.of(net)
+            candidates = sorted(candidates, key=lambda old_net: self.old_structure.of(old_net) != structure)
+        old_net, found = best_reference(candidates, self.resolver, self.old)
+        self.matches[net] = None if found is None else (old_net, found)
+        return self.matches[net]
+
+    def endpoints(self):
+        """Pins of kept registers and macros, and output ports, each with its net in both netlists."""
+        for key, name in sorted(self.new_registers.items()):
+            if key not in self.old_registers:
+                continue
+            old_name = self.old_registers[key]
+            view = self.directions[self.new.instances[name].cell]
+            for pin, net in sorted(self.new.instances[name].pins.items()):
+                if view.get(pin) != "OUTPUT":
+                    yield old_name, pin, self.old.instances[old_name].pins.get(pin), net
+        for name in sorted(self.macros):
+            instance = self.new.instances.get(name)
+            if instance is None:
+                raise NetlistError(f"macro {name} is missing from the changed synthesis")
+            view = self.directions[instance.cell]
+            for pin, net in sorted(instance.pins.items()):
+                if view.get(pin) != "OUTPUT":
+                    yield name, pin, self.old.instances[name].pins.get(pin), net
+        for port in sorted(self.new.outputs):
+            yield None, port, port, port
+
+    def run(self, limit, seconds):
+        changed = []
+        undecided = []
+        for instance, pin, before, after in self.endpoints():
+            if before is None or not self.same(before, after):
+                changed.append((instance, pin, before, after))
+            elif self.undecided(before, after):
+                undecided.append((instance, pin, before, after))
+        progress(f"{len(changed)} endpoints changed their function by simulation of {PATTERNS} patterns, "
+                 f"{len(undecided)} more are undecided by it and differ in structure")
+
+        # Prove the undecided cones; one that stays open takes its new cone, which is safe
+        unknown = []
+        if undecided:
+            prover = Prover(self.old, self.new, self.directions, self.functions, self.trees, seconds, self.proof_folder)
+            answers = prover.run([(before, after) for _, _, before, after in undecided])
+            changed += [item for item, answer in zip(undecided, answers) if answer == "different"]
+            unknown = [item for item, answer in zip(undecided, answers) if answer == "unknown"]
+            progress(f"cone proof: {answers.count('equal')} equal, {answers.count('different')} different, "
+                     f"{answers.count('unknown')} open")
+        targets = [after for _, _, _, after in changed + unknown]
+        new_flops = [name for key, name in sorted(self.new_registers.items()) if key not in self.old_registers]
+        for name in new_flops:
+            instance = self.new.instances[name]
+            view = self.directions[instance.cell]
+            targets.extend(net for pin, net in instance.pins.items() if view.get(pin) != "OUTPUT")
+
+        # Walk each new cone back to signals that the release has
+        added = {name: self.new.instances[name] for name in new_flops}
+        created = {}
+        stack = list(targets)
+        while stack:
+            net = stack.pop()
+            if net in created or net.startswith("1'b") or self.match(net) is not None:
+                continue
+            if net in self.new.inputs:
+                raise NetlistError(f"input port {net} has no net in the released layout")
+            driver = self.new.driver.get(net)
+            if driver is None:
+                raise NetlistError(f"net {net} of the changed synthesis has no driver")
+            instance = self.new.instances[driver[0]]
+            if instance.cell.startswith("fakeram"):
+                raise NetlistError(f"macro output {net} has no net in the released layout")
+            if REGISTER.match(instance.cell) and register_key(instance.name) in self.old_registers:
+                raise NetlistError(f"register {instance.name} has no net in the released layout")
+            created[net] = created_name(net)
+            if instance.name not in added:
+                added[instance.name] = instance
+                view = self.directions[instance.cell]
+                stack.extend(source for pin, source in instance.pins.items() if view.get(pin) != "OUTPUT")
+        if len(added) > limit:
+            raise NetlistError(f"{len(added)} cells to add, over the limit of {limit}")
+        self.changed = changed
+        self.undecided_endpoints = unknown
+        self.added = added
+        self.created = created
+        return self.patch()
+
+    def connection(self, net, clock):
+        if net in self.created:
+            return ("net", self.created[net])
+        if net.startswith("1'b"):
+            return ("tie", net[3:])
+        old_net, found = self.match(net)
+        if clock and found[0] in ("pin", "port"):
+            return ("clock",) + found
+        return found
+
+    def patch(self):
+        cells = []
+        names = set(self.layout_names)
+        for source, instance in sorted(self.added.items()):
+            is_register = bool(REGISTER.match(instance.cell))
+            cell_name = source if is_register else ("eco" if source.startswith("_") else "eco_") + source
+            if cell_name in names:
+                raise NetlistError(f"added cell {cell_name} has the name of a released cell")
+            names.add(cell_name)
+            view = self.directions[instance.cell]
+            pins = []
+            for pin, net in sorted(instance.pins.items()):
+                if view.get(pin) == "OUTPUT":
+                    pins.append((pin, ("net", self.created[net]) if net in self.created else ("open",)))
+                else:
+                    pins.append((pin, self.connection(net, pin in ("CLK", "clk"))))
+            cells.append((cell_name, instance.cell, source, pins))
+        reconnects = []
+        ports = []
+        for instance, pin, before, after in self.changed + self.undecided_endpoints:
+            if instance is None:
+                ports.append((pin, self.connection(after, False), before, after))
+            else:
+                reconnects.append((instance, pin, self.connection(after, pin in ("CLK", "clk")), before, after))
+        removed = sorted(name for key, name in self.old_registers.items() if key not in self.new_registers)
+        return {
+            "cells": cells,
+            "reconnects": reconnects,
+            "ports": ports,
+            "removed_registers": removed,
+            "changed": len(self.changed),
+            "undecided": len(self.undecided_endpoints),
+            "old_cells": len(self.old.instances),
+            "new_cells": len(self.new.instances),
+        }
+
+
+def words(connection):
+    return " ".join(quoted(word) for word in connection)
+
+
+def write_patch(path, result, sources):
+    used = {connection[1] for _, _, _, pins in result["cells"] for _, connection in pins if connection[0] == "net"}
+    used |= {connection[1] for _, _, connection, _, _ in result["reconnects"] if connection[0] == "net"}
+    used |= {connection[1] for _, connection, _, _ in result["ports"] if connection[0] == "net"}
+    lines = [
+        "# Functional ECO patch",
+        "# Generated by flow/eco_diff.py; rerun it rather than editing this file.",
+    ]
+    lines += [f"# {label}: {value}" for label, value in sources]
+    lines += [
+        f"# {result['changed']} endpoints changed their function and {result['undecided']} were left open by the cone proof,",
+        f"# {len(result['cells'])} cells added, {len(result['reconnects'])} pins and {len(result['ports'])} ports reconnected,",
+        f"# {len(used)} nets added, {len(result['removed_registers'])} released registers left without a reader",
+        "",
+    ]
+    lines.append("# New nets")
+    for net in sorted(used):
+        lines.append(f"net {quoted(net)}")
+    lines.append("")
+    lines.append("# Added cells and their connections")
+    for cell_name, master, source, pins in result["cells"]:
+        lines.append(f"cell {quoted(cell_name)} {master}")
+        for pin, connection in pins:
+            lines.append(f"connect {quoted(cell_name)} {quoted(pin)} {words(connection)}")
+        lines.append("")
+    lines.append("# Released pins that connect elsewhere")
+    for instance, pin, connection, before, after in result["reconnects"]:
+        lines.append(f"reconnect {quoted(instance)} {quoted(pin)} {words(connection)}")
+    for port, connection, before, after in result["ports"]:
+        lines.append(f"port {quoted(port)} {words(connection)}")
+    lines.append("")
+    if result["removed_registers"]:
+        lines.append("# Released registers that the change no longer has, left in place")
+        for name in result["removed_registers"]:
+            lines.append(f"# removed {name}")
+    Path(path).write_text("\n".join(lines) + "\n")
+    return len(used)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Find the cells and connections that turn the released layout into the changed synthesis.")
+    parser.add_argument("--old", required=True, help="synthesized netlist of the release")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--layout", required=True, help="netlist of the released layout")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--lib", action="append", required=True, help="Liberty file with the cells' functions")
+    parser.add_argument("--limit", type=int, default=400, help="most cells that a patch may add")
+    parser.add_argument("--proof-seconds", type=int, default=300, help="time limit of the cone proof")
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    try:
+        directions = read_pin_directions(args.lef)
+        functions = read_functions(args.lib)
+        progress(f"reading {args.old}")
+        old = parse_netlist(args.old, args.top, directions)
+        progress(f"reading {args.new}")
+        new = parse_netlist(args.new, args.top, directions)
+        progress(f"reading {args.layout}")
+        layout = parse_netlist(args.layout, args.top, directions)
+        difference = Difference(old, new, layout, directions, functions)
+        difference.proof_folder = Path(args.patch).parent / "cone_proof"
+        result = difference.run(args.limit, args.proof_seconds)
+    except (NetlistError, OSError) as error:
+        print(f"eco_diff: FAIL: {error}", file=sys.stderr)
+        return 1
+
+    sources = [("release synthesis", args.old), ("changed synthesis", args.new), ("release layout", args.layout)]
+    nets = write_patch(args.patch, result, sources)
+    summary = {
+        "cells_added": len(result["cells"]),
+        "pins_reconnected": len(result["reconnects"]),
+        "ports_reconnected": len(result["ports"]),
+        "nets_added": nets,
+        "endpoints_changed": result["changed"],
+        "endpoints_open": result["undecided"],
+        "registers_removed": result["removed_registers"],
+        "release_cells": result["old_cells"],
+        "changed_cells": result["new_cells"],
+        "added": [{"name": name, "master": master, "synthesized_as": source} for name, master, source, _ in result["cells"]],
+        "reconnected": [{"instance": instance, "pin": pin, "before": before, "after": after}
+                        for instance, pin, _, before, after in result["reconnects"]],
+        "ports": [{"port": port, "before": before, "after": after} for port, _, before, after in result["ports"]],
+    }
+    Path(args.json).write_text(json.dumps(summary, indent=2) + "\n")
+    progress(f"{len(result['cells'])} cells to add, {len(result['reconnects'])} pins and {len(result['ports'])} ports "
+             f"to reconnect, {nets} new nets; patch in {args.patch}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
