@@ -494,8 +494,9 @@ def strong(value):
     return min(ones, PATTERNS - ones) >= STRONG
 
 
-# Proof of undecided cones
+# Cone proofs
 
+@functools.lru_cache(maxsize=None)
 def truth_table(tree, pins):
     rows = []
     for row in range(1 << len(pins)):
@@ -554,7 +555,7 @@ class Prover:
             else:
                 raise NetlistError(f"no function of {instance.cell}/{pin} ({instance.name})")
             pins = sorted(inputs)
-            gates.append((current, [inputs[name] for name in pins], truth_table(tree, pins)))
+            gates.append((current, [inputs[name] for name in pins], truth_table(tree, tuple(pins))))
             stack.extend(inputs.values())
         lines = []
         for gate in gates:
@@ -716,11 +717,6 @@ class Difference:
     def same(self, old_net, new_net):
         return self.old_signature.of(old_net) == self.new_signature.of(new_net)
 
-    def undecided(self, old_net, new_net):
-        # A signature of few ones or zeros proves little, so only an equal structure counts
-        return (self.same(old_net, new_net) and not strong(self.new_signature.of(new_net))
-                and self.old_structure.of(old_net) != self.new_structure.of(new_net))
-
     def match(self, net):
         """The released net that carries the same signal, with its layout reference, or None."""
         if net in self.matches:
@@ -759,25 +755,26 @@ class Difference:
             yield None, port, port, port
 
     def run(self, limit, seconds):
-        changed = []
-        undecided = []
-        for instance, pin, before, after in self.endpoints():
-            if before is None or not self.same(before, after):
-                changed.append((instance, pin, before, after))
-            elif self.undecided(before, after):
-                undecided.append((instance, pin, before, after))
-        progress(f"{len(changed)} endpoints changed their function by simulation of {PATTERNS} patterns, "
-                 f"{len(undecided)} more are undecided by it and differ in structure")
+        prover = Prover(self.old, self.new, self.directions, self.functions, self.trees, seconds, self.proof_folder)
 
-        # Prove the undecided cones; one that stays open takes its new cone, which is safe
-        unknown = []
-        if undecided:
-            prover = Prover(self.old, self.new, self.directions, self.functions, self.trees, seconds, self.proof_folder)
-            answers = prover.run([(before, after) for _, _, before, after in undecided])
-            changed += [item for item, answer in zip(undecided, answers) if answer == "different"]
-            unknown = [item for item, answer in zip(undecided, answers) if answer == "unknown"]
-            progress(f"cone proof: {answers.count('equal')} equal, {answers.count('different')} different, "
-                     f"{answers.count('unknown')} open")
+        # Split the endpoints by simulation, then prove every one that it calls unchanged
+        # A signature that differs shows a change; an equal one may hide a rare difference.
+        changed = []
+        kept = []
+        for endpoint in self.endpoints():
+            instance, pin, before, after = endpoint
+            if before is None or not self.same(before, after):
+                changed.append(endpoint)
+            else:
+                kept.append(endpoint)
+        progress(f"{len(changed)} endpoints changed their function by simulation of {PATTERNS} patterns; "
+                 f"proving the other {len(kept)} unchanged")
+        answers = prover.run([(before, after) for _, _, before, after in kept])
+        changed += [item for item, answer in zip(kept, answers) if answer == "different"]
+        unknown = [item for item, answer in zip(kept, answers) if answer == "unknown"]
+        progress(f"endpoint proof: {answers.count('equal')} equal, {answers.count('different')} different, "
+                 f"{answers.count('unknown')} open, which take their new cones")
+
         targets = [after for _, _, _, after in changed + unknown]
         new_flops = [name for key, name in sorted(self.new_registers.items()) if key not in self.old_registers]
         for name in new_flops:
@@ -785,13 +782,42 @@ class Difference:
             view = self.directions[instance.cell]
             targets.extend(net for pin, net in instance.pins.items() if view.get(pin) != "OUTPUT")
 
-        # Walk each new cone back to signals that the release has
+        # Walk the new cones back to released signals, and prove each one reused
+        # A signal whose proof fails or stays open is built anew from its own cone.
+        proved = set()
+        rounds = 0
+        while True:
+            added, created, reused = self.walk(targets, new_flops)
+            pending = sorted(net for net in reused if net not in proved)
+            if not pending:
+                break
+            rounds += 1
+            answers = prover.run([(self.matches[net][0], net) for net in pending])
+            for net, answer in zip(pending, answers):
+                if answer == "equal":
+                    proved.add(net)
+                else:
+                    self.matches[net] = None
+            progress(f"reuse proof, round {rounds}: {answers.count('equal')} of {len(pending)} released signals equal")
+        if len(added) > limit:
+            raise NetlistError(f"{len(added)} cells to add, over the limit of {limit}")
+        self.changed = changed
+        self.open_endpoints = unknown
+        self.added = added
+        self.created = created
+        return self.patch()
+
+    def walk(self, targets, new_flops):
         added = {name: self.new.instances[name] for name in new_flops}
         created = {}
+        reused = set()
         stack = list(targets)
         while stack:
             net = stack.pop()
-            if net in created or net.startswith("1'b") or self.match(net) is not None:
+            if net in created or net.startswith("1'b"):
+                continue
+            if self.match(net) is not None:
+                reused.add(net)
                 continue
             if net in self.new.inputs:
                 raise NetlistError(f"input port {net} has no net in the released layout")
@@ -808,13 +834,7 @@ class Difference:
                 added[instance.name] = instance
                 view = self.directions[instance.cell]
                 stack.extend(source for pin, source in instance.pins.items() if view.get(pin) != "OUTPUT")
-        if len(added) > limit:
-            raise NetlistError(f"{len(added)} cells to add, over the limit of {limit}")
-        self.changed = changed
-        self.undecided_endpoints = unknown
-        self.added = added
-        self.created = created
-        return self.patch()
+        return added, created, reused
 
     def connection(self, net, clock):
         if net in self.created:
@@ -845,7 +865,7 @@ class Difference:
             cells.append((cell_name, instance.cell, source, pins))
         reconnects = []
         ports = []
-        for instance, pin, before, after in self.changed + self.undecided_endpoints:
+        for instance, pin, before, after in self.changed + self.open_endpoints:
             if instance is None:
                 ports.append((pin, self.connection(after, False), before, after))
             else:
@@ -857,7 +877,7 @@ class Difference:
             "ports": ports,
             "removed_registers": removed,
             "changed": len(self.changed),
-            "undecided": len(self.undecided_endpoints),
+            "open": len(self.open_endpoints),
             "old_cells": len(self.old.instances),
             "new_cells": len(self.new.instances),
         }
@@ -877,7 +897,7 @@ def write_patch(path, result, sources):
     ]
     lines += [f"# {label}: {value}" for label, value in sources]
     lines += [
-        f"# {result['changed']} endpoints changed their function and {result['undecided']} were left open by the cone proof,",
+        f"# {result['changed']} endpoints changed their function and {result['open']} were left open by the proof,",
         f"# {len(result['cells'])} cells added, {len(result['reconnects'])} pins and {len(result['ports'])} ports reconnected,",
         f"# {len(used)} nets added, {len(result['removed_registers'])} released registers left without a reader",
         "",
@@ -944,7 +964,7 @@ def main():
         "ports_reconnected": len(result["ports"]),
         "nets_added": nets,
         "endpoints_changed": result["changed"],
-        "endpoints_open": result["undecided"],
+        "endpoints_open": result["open"],
         "registers_removed": result["removed_registers"],
         "release_cells": result["old_cells"],
         "changed_cells": result["new_cells"],

@@ -79,7 +79,7 @@ tree_rtl = $(addprefix $(1)/,$(shell sed -e 's/\/\/.*//' -e 's/#.*//' $(1)/rtl/f
 # The release's RTL is synthesized first with the same script, which must give
 # the release's netlist again, and its choices guide the synthesis of the
 # change, so that untouched logic keeps its cells.
-ECO_GUIDE_VARS = SYNTH=$(ECO_GUIDE) RTL_FILES="$(call tree_rtl,$(RELEASE_TREE))"
+ECO_GUIDE_VARS = SYNTH=$(ECO_GUIDE) RTL_FILES="$(call tree_rtl,$(RELEASE_TREE))" SYNTH_GUIDE=
 ECO_SYNTH_VARS = SYNTH=$(ECO_SYNTH) RTL_FILES="$(call tree_rtl,$(ECO_RTL))" SYNTH_GUIDE=$(ECO_GUIDE)/choices.txt
 
 eco-guide: $(ECO)/base.inputs
