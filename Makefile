@@ -9,6 +9,11 @@ BUILD := build
 VIEWS := $(BUILD)/views
 SYNTH := $(BUILD)/synth
 FLOW := $(BUILD)/flow
+ECO := $(BUILD)/eco
+
+# Final layout that sign-off, the hand-off views and the project's scripts take
+FINAL_FLOW := $(FLOW)
+
 SDC := constraints/$(DESIGN).sdc
 
 # Kit views
@@ -277,7 +282,7 @@ xcheck-bad:
 	    echo "xcheck-bad: $$fault passed"; exit 1; \
 	  else echo "xcheck-bad: $$fault failed as it must"; fi; done
 
-SCAN_NETLIST ?= $(FLOW)/6_final.v
+SCAN_NETLIST ?= $(FINAL_FLOW)/6_final.v
 scan-shift: $(SCAN_NETLIST)
 	tools/scan_shift.sh $(SCAN_NETLIST)
 
@@ -323,14 +328,14 @@ TABLES := doc/tables
 
 doc-tables:
 	@mkdir -p $(BUILD)/doc
-	$(PYTHON) scripts/pin_order.py --def $(FLOW)/6_final.def --plan $(FLOW)/pin_order.csv --out $(BUILD)/doc/pins.csv \
+	$(PYTHON) scripts/pin_order.py --def $(FINAL_FLOW)/6_final.def --plan $(FINAL_FLOW)/pin_order.csv --out $(BUILD)/doc/pins.csv \
 	  --rst $(TABLES)/pin_order.rst --run "$(DOC_RUN)"
-	$(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --def $(FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) \
+	$(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL_FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) \
 	  --out $(BUILD)/doc/macro_ir.csv --rst $(TABLES)/macro_ir.rst --run "$(DOC_RUN)"
 	$(PYTHON) scripts/power_tables.py --report $(SIGNOFF_OUT)/report.json --instances $(SIGNOFF_OUT)/power/instances.tsv \
 	  --config signoff/$(DESIGN).toml --run "$(DOC_RUN)" --power $(TABLES)/power.rst --bumps $(TABLES)/supply_bumps.rst
 	$(PYTHON) scripts/timing_table.py --report $(SIGNOFF_OUT)/report.json --run "$(DOC_RUN)" --out $(TABLES)/timing.rst
-	$(PYTHON) scripts/unit_cells.py --synth $(SYNTH)/$(DESIGN).v --final $(FLOW)/6_final.v --run "$(DOC_RUN)" \
+	$(PYTHON) scripts/unit_cells.py --synth $(SYNTH)/$(DESIGN).v --final $(FINAL_FLOW)/6_final.v --run "$(DOC_RUN)" \
 	  --out $(TABLES)/unit_cells.rst
 
 # A register that names no unit of the slice, which the count must refuse

@@ -96,7 +96,7 @@ $(FLOW)/6_final.png: $(FLOW)/6_routed_picture.inputs
 VIEW_CORNERS := SS FF
 SIGNOFF_CORNERS := SS FF TT
 SIGNOFF_MODES := func shift
-FINAL_FILES := $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.gds
+FINAL_FILES := $(FINAL_FLOW)/6_final.odb $(FINAL_FLOW)/6_final.def $(FINAL_FLOW)/6_final.v $(FINAL_FLOW)/6_final.gds
 FINAL_DEPS := $(if $(filter 1,$(KEEP_FINAL)),,$(FINAL_FILES))
 role_SS := slow
 role_FF := fast
@@ -111,10 +111,11 @@ handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
 
 $(FLOW)/views.sdc: $(SDC)
+	@mkdir -p $(FLOW)
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $@
 
 $(FLOW)/handoff_%.inputs: $(FINAL_DEPS) FORCE
-	@$(PYTHON) scripts/stage_inputs.py $@ $(FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/$*.spef flow/views.tcl \
+	@$(PYTHON) scripts/stage_inputs.py $@ $(FINAL_FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/$*.spef flow/views.tcl \
 	  flow/settings.tcl $(SDC) --word "$(if $(filter SS,$*),$(SLOW_LIBS),$(FAST_LIBS))"
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(FLOW)/handoff_%.inputs $(FLOW)/views.sdc
@@ -129,7 +130,7 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v:
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL_DEPS)
 	@mkdir -p $(HANDOFF)
-	cp $(FLOW)/6_final.gds $@
+	cp $(FINAL_FLOW)/6_final.gds $@
 
 $(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef
 	@mkdir -p $(HANDOFF)
@@ -144,7 +145,7 @@ $(HANDOFF)/$(DESIGN)_shift_%.sdc: $(SIGNOFF_OUT)/timing/shift/%/effective.sdc
 	cp $< $@
 
 $(HANDOFF)/$(DESIGN)_pins.csv: $(FINAL_DEPS) scripts/pin_order.py
-	$(PYTHON) scripts/pin_order.py --def $(FLOW)/6_final.def --plan $(FLOW)/pin_order.csv --out $@
+	$(PYTHON) scripts/pin_order.py --def $(FINAL_FLOW)/6_final.def --plan $(FINAL_FLOW)/pin_order.csv --out $@
 
 include flow/handoff_checks.mk
 
@@ -153,7 +154,7 @@ include flow/handoff_checks.mk
 # the layout is there to read.
 SIGNOFF_SCRIPTS += clock-report pin-order macro-ir
 
-signoff-full: $(FLOW)/6_final.def $(FLOW)/6_final.gds
+signoff-full: $(FINAL_FLOW)/6_final.def $(FINAL_FLOW)/6_final.gds
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
@@ -163,7 +164,7 @@ signoff-scripts: $(SIGNOFF_SCRIPTS)
 
 # Slack run between layouts and its worst paths
 SLACK_OUT := $(BUILD)/signoff-slack
-signoff-slack: $(FLOW)/6_final.def $(FLOW)/6_final.gds
+signoff-slack: $(FINAL_FLOW)/6_final.def $(FINAL_FLOW)/6_final.gds
 	signoff run -j 6 signoff/$(DESIGN).toml --only slack,electrical --out $(SLACK_OUT)
 
 # Five worst setup paths at SS and hold paths at FF, as a table for a run record
@@ -180,7 +181,7 @@ worst-paths-bad:
 
 # Clock insertion and skew by group
 clock-report:
-	$(CLOCK_REPORT) --odb $(FLOW)/6_final.odb --extracted --out $(REPORTS)/6_final_clock.json
+	$(CLOCK_REPORT) --odb $(FINAL_FLOW)/6_final.odb --extracted --out $(REPORTS)/6_final_clock.json
 
 # A placed database has no tree, so no macro leads the registers, and the
 # final one must fail a window that ends under its lead
@@ -188,7 +189,7 @@ clock-report-bad:
 	@if $(CLOCK_REPORT) --odb $(FLOW)/3_3_detail_place.odb --out $(REPORTS)/clock_bad.json; then \
 	  echo "clock-report-bad: a database without a tree passed"; exit 1; \
 	else echo "clock-report-bad: the database without a tree failed as it must"; fi
-	@if $(CLOCK_REPORT) --odb $(FLOW)/6_final.odb --extracted --max-macro-lead 40 --out $(REPORTS)/clock_bad_window.json; then \
+	@if $(CLOCK_REPORT) --odb $(FINAL_FLOW)/6_final.odb --extracted --max-macro-lead 40 --out $(REPORTS)/clock_bad_window.json; then \
 	  echo "clock-report-bad: a lead over the window passed"; exit 1; \
 	else echo "clock-report-bad: the lead over the window failed as it must"; fi
 
@@ -197,20 +198,20 @@ pin-order: $(HANDOFF)/$(DESIGN)_pins.csv
 
 # Move res0_valid into the die, which the script must refuse
 pin-order-bad:
-	sed -E '/^    - res0_valid /{n;n;n;s/(FIXED|PLACED) \( [0-9]+ /\1 ( 100000 /}' $(FLOW)/6_final.def > $(FLOW)/bad_pins.def
-	@if $(PYTHON) scripts/pin_order.py --def $(FLOW)/bad_pins.def --plan $(FLOW)/pin_order.csv --out $(FLOW)/bad_pins.csv; then \
+	sed -E '/^    - res0_valid /{n;n;n;s/(FIXED|PLACED) \( [0-9]+ /\1 ( 100000 /}' $(FINAL_FLOW)/6_final.def > $(FINAL_FLOW)/bad_pins.def
+	@if $(PYTHON) scripts/pin_order.py --def $(FINAL_FLOW)/bad_pins.def --plan $(FINAL_FLOW)/pin_order.csv --out $(FINAL_FLOW)/bad_pins.csv; then \
 	  echo "pin-order-bad: a pin inside the die passed"; exit 1; \
 	else echo "pin-order-bad: the pin inside the die failed as it must"; fi
 
 # Worst drop at each macro from the sign-off run
 macro-ir:
-	$(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --def $(FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) \
+	$(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL_FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) \
 	  --out $(SIGNOFF_OUT)/macro_ir.csv
 
 # Drop the voltages of one macro, which the script must refuse
 macro-ir-bad:
 	grep -v 'u_bank1\.u_ways_lo\.u_macro,' $(SIGNOFF_OUT)/ir/VDD.voltage.csv > $(FLOW)/bad_VDD.voltage.csv
 	@if $(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --vdd-file $(FLOW)/bad_VDD.voltage.csv \
-	  --def $(FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) --out $(FLOW)/bad_macro_ir.csv; then \
+	  --def $(FINAL_FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) --out $(FLOW)/bad_macro_ir.csv; then \
 	  echo "macro-ir-bad: a macro without voltages passed"; exit 1; \
 	else echo "macro-ir-bad: the macro without voltages failed as it must"; fi

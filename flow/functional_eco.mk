@@ -22,7 +22,6 @@ RELEASE_OUTPUTS := $(RELEASE_FLOW)/6_final.odb $(RELEASE_FLOW)/6_final.def $(REL
   $(RELEASE_FLOW)/6_final.spef $(RELEASE_FLOW)/6_final.gds $(RELEASE_FLOW)/3_2_scan_stitch.v \
   $(RELEASE_FLOW)/reports/scan_chains.json $(RELEASE_SYNTH)/$(DESIGN).v
 
-ECO := $(BUILD)/eco
 ECO_RTL := $(ECO)/rtl
 ECO_GUIDE := $(ECO)/guide
 ECO_SYNTH := $(ECO)/synth
@@ -154,14 +153,21 @@ ECO_EQUIV_VARS = $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO_FLOW)/6_final.v EQUIV_DIR
 eco-equivalence: $(ECO_FLOW)/6_final.v eco-synth
 	$(MAKE) --no-print-directory $(ECO_EQUIV_VARS) equivalence
 
-# An added register with its data pin left open, which the proof must refuse
+# An added register with its data pin left open, and with it tied to its own
+# output, which the proof must refuse
+ECO_BAD := open: own:--own-output
+
 eco-equivalence-bad: $(ECO_FLOW)/6_final.v eco-synth
 	@mkdir -p $(ECO)/bad
-	$(PYTHON) flow/eco_open_pin.py --patch $(ECO_PATCH) --netlist $(ECO_FLOW)/6_final.v --out $(ECO)/bad/6_final.v
-	@if $(MAKE) --no-print-directory $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO)/bad/6_final.v \
-	    EQUIV_DIR=$(abspath $(ECO))/equivalence-bad equivalence-layout > $(ECO)/bad/equivalence.out 2>&1; then \
-	  tail -5 $(ECO)/bad/equivalence.out; echo "eco-equivalence-bad: the netlist with an open pin passed"; exit 1; \
-	else tail -3 $(ECO)/bad/equivalence.out; echo "eco-equivalence-bad: the netlist with an open pin failed as it must"; fi
+	@for case in $(ECO_BAD); do \
+	  name=$${case%%:*}; option=$${case#*:}; \
+	  $(PYTHON) flow/eco_open_pin.py --patch $(ECO_PATCH) --netlist $(ECO_FLOW)/6_final.v $$option \
+	    --out $(ECO)/bad/$$name.v || exit 1; \
+	  if $(MAKE) --no-print-directory $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO)/bad/$$name.v \
+	      EQUIV_DIR=$(abspath $(ECO))/equivalence-bad-$$name equivalence-layout > $(ECO)/bad/$$name.out 2>&1; then \
+	    tail -5 $(ECO)/bad/$$name.out; echo "eco-equivalence-bad: $$name passed"; exit 1; \
+	  else grep -h "^equivalence: " $(ECO)/bad/$$name.out; \
+	    echo "eco-equivalence-bad: $$name failed as it must"; fi; done
 
 # Frozen check of the ECO layout against the release
 eco-frozen: $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.gds

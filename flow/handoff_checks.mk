@@ -46,7 +46,7 @@ handoff-check-withdrawn:
 $(CHECKS)/wrapper.v: $(HANDOFF)/$(DESIGN).v scripts/block_wrapper.py
 	$(PYTHON) scripts/block_wrapper.py --netlist $< --top $(DESIGN) --out $@
 
-READ_ABSTRACT = DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) WRAPPER=$(CHECKS)/wrapper.v FINAL_DEF=$(FLOW)/6_final.def \
+READ_ABSTRACT = DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) WRAPPER=$(CHECKS)/wrapper.v FINAL_DEF=$(FINAL_FLOW)/6_final.def \
   PIN_LAYERS="M4 M6" SUPPLY_LAYER=M9 BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8" UNTIMED_PORTS="$(UNTIMED_PORTS)" \
   $(OPEN_ROAD) flow/read_abstract.tcl
 
@@ -55,11 +55,11 @@ $(VIEW_CORNERS:%=handoff-check-abstract-%): handoff-check-abstract-%: $(CHECKS)/
 
 # GDS, opened with KLayout and compared with the DEF
 handoff-check-gds:
-	$(PYTHON) scripts/check_gds_view.py --gds $(HANDOFF)/$(DESIGN).gds --def $(FLOW)/6_final.def --top $(DESIGN)
+	$(PYTHON) scripts/check_gds_view.py --gds $(HANDOFF)/$(DESIGN).gds --def $(FINAL_FLOW)/6_final.def --top $(DESIGN)
 
 # Netlists, linked against the cells' abstracts and counted against the DEF
 READ_NETLIST = DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
-  FINAL_DEF=$(FLOW)/6_final.def PHYSICAL_CELLS="$(PHYSICAL_CELLS)" $(OPEN_ROAD) flow/read_netlist.tcl
+  FINAL_DEF=$(FINAL_FLOW)/6_final.def PHYSICAL_CELLS="$(PHYSICAL_CELLS)" $(OPEN_ROAD) flow/read_netlist.tcl
 
 handoff-check-netlist:
 	@$(call read_back,read_netlist,NETLIST=$(HANDOFF)/$(DESIGN).v WITH_PHYSICAL=0 $(READ_NETLIST),$(CHECKS)/netlist.log)
