@@ -703,9 +703,12 @@ read_spef -corner slow $::env(FLOW_DIR)/5_3_eco.spef
 read_spef -corner fast $::env(FLOW_DIR)/5_3_eco.spef
 report_slack eco $reports/5_3_eco_slack.tsv
 lassign [report_touched eco_routed $reports/5_3_eco_touched.tsv $endpoints] worst_setup worst_hold
-with_output_to_variable paths {
-    report_checks -path_delay max -to [get_pins $endpoints] -group_path_count 5 -fields {slew cap fanout}
-    report_checks -path_delay min -to [get_pins $endpoints] -group_path_count 5 -fields {slew cap fanout}
+set paths "no endpoint touched"
+if {[llength $endpoints] > 0} {
+    with_output_to_variable paths {
+        report_checks -path_delay max -to [get_pins $endpoints] -group_path_count 5 -fields {slew cap fanout}
+        report_checks -path_delay min -to [get_pins $endpoints] -group_path_count 5 -fields {slew cap fanout}
+    }
 }
 set stream [open $reports/5_3_eco_paths.rpt w]
 puts $stream $paths
