@@ -58,6 +58,7 @@ $(ECO)/base.inputs: $(RELEASE)/tree.extracted FORCE
 	@echo "eco-base: release $(RELEASE_COMMIT) in $(RELEASE_TREE), $(THREADS) threads"
 	$(RELEASE_MAKE) $(RELEASE_OUTPUTS:$(RELEASE_TREE)/%=%)
 	@$(PYTHON) scripts/stage_inputs.py $@ $(RELEASE_OUTPUTS)
+$(RELEASE_OUTPUTS): $(ECO)/base.inputs ;
 
 # Changed RTL
 $(ECO)/rtl.inputs: FORCE

@@ -85,6 +85,48 @@ routed database although it was **not signed off**. The release record is
 Commit 27493cd is the signed-off design of run S6. `signoff run --release`
 has not been run on it yet, so no release is declared from it here.
 
+## Functional ECO
+
+A functional change after release 1.1 (commit 63bf347, the design of run S6)
+is made on the release's routed database, as `make eco-all` does from a clean
+checkout with its full history:
+
+1. `make eco-base` takes the release commit's tree from git into
+   `build/release/tree` and runs that tree's own make up to its final
+   database, DEF and GDS. The commit is named once, as `RELEASE_COMMIT` in
+   [flow/functional_eco.mk](flow/functional_eco.mk). `RELEASE_SEED` can name
+   an existing build folder of the same commit to start from.
+2. `make eco-synth` synthesizes the changed RTL. That is `rtl/` as it
+   stands, or a copy of it with `ECO_RTL_PATCH` applied. The release's RTL is
+   synthesized again first, which must give the release's netlist again, and
+   its choices guide the new synthesis.
+3. `make eco-diff` writes the patch `build/eco/eco.patch`: each added cell
+   with its connections and each released pin that connects elsewhere.
+   Synthesis still redraws most gates after a small change, so the endpoints
+   (flop data and clock pins, macro inputs, output ports) are compared by
+   function, not structure. Random patterns at the registers, ports and
+   macro outputs separate the changed endpoints, every other endpoint is
+   proved unchanged, and each released signal that a new cone reuses is
+   proved equal before the patch may take it. It stops when a patch would add
+   more than `ECO_CELL_LIMIT` cells (400).
+4. `make eco-layout` adds the cells beside what they connect to, with every
+   released cell locked, hangs new flops on the nearest clock leaf and
+   scan_en net, splices them into a scan chain, repairs only the touched
+   paths that miss (new cells sized, buffers added, thresholds of released
+   cells swapped in place), and routes only the touched nets. It fails if a
+   released cell moved or a touched path misses after routing.
+5. `make eco-final` fills the rows, writes the final database, DEF, netlist
+   and GDS in `build/eco/flow` with the flow's own final stage, and checks
+   for the withdrawn macro.
+
+`make eco-equivalence` proves the ECO netlist equal to the changed RTL with
+the project's two equivalence steps, `make eco-equivalence-bad` shows that
+the proof refuses an added flop with an open or miswired data pin, `make
+eco-scan-shift` shifts through every chain of the ECO netlist, and `make
+eco-frozen` runs the frozen check of the sign-off command against the
+release's final DEF. Which tool runs each step is in
+[tools/README.rst](tools/README.rst).
+
 ## What is closed and what is open
 
 Closed:
@@ -155,6 +197,8 @@ Other targets:
 | `make model` | the two protocol models (about seven minutes, outside CI) |
 | `make bench` | the twelve testbench runs |
 | `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation |
+| `make eco-all` | the functional ECO on release 1.1, from the release rebuild to the final layout (see Functional ECO) |
+| `make eco-equivalence`, `make eco-equivalence-bad`, `make eco-scan-shift`, `make eco-frozen` | equivalence, its bad inputs, scan shift and the frozen check of the ECO layout |
 
 Each stage is redone when the content of its inputs changes. Build output
 goes to `build/`.
