@@ -12,7 +12,8 @@ FLOW := $(BUILD)/flow
 ECO := $(BUILD)/eco
 
 # Final layout that sign-off, the hand-off views and the project's scripts take
-FINAL_FLOW := $(FLOW)
+# It is the functional ECO of release 1.1 on that release's routed database.
+FINAL_FLOW := $(ECO)/flow
 
 SDC := constraints/$(DESIGN).sdc
 
