@@ -308,3 +308,14 @@ in this folder.
      - 63,152
      - 51.9% start, 60% final
      - Whole sign-off run S6
+   * - E1
+     - 63bf347 with a trial change of the region parity
+     - functional ECO to GDS, frozen, slack and electrical checks
+     - +21.1 (sign-off), +13.4 (flow's extraction)
+     - 0.0
+     - +9.5
+     - none
+     - 0 router markers
+     - 70,329 final (33 added to 70,296)
+     - as release 1.1
+     - Functional ECO trial
