@@ -9,6 +9,12 @@ BUILD := build
 VIEWS := $(BUILD)/views
 SYNTH := $(BUILD)/synth
 FLOW := $(BUILD)/flow
+ECO := $(BUILD)/eco
+
+# Final layout that sign-off, the hand-off views and the project's scripts take
+# It is the functional ECO of release 1.1 on that release's routed database.
+FINAL_FLOW := $(ECO)/flow
+
 SDC := constraints/$(DESIGN).sdc
 
 # Kit views
@@ -43,7 +49,10 @@ RTL_FILES := $(shell sed -e 's/\/\/.*//' -e 's/#.*//' rtl/files.f 2>/dev/null | 
 
 SYNTH_RTL_FILES := $(RTL_FILES)
 
-export PYTHON MACROS DESIGN PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SDC RTL_FILES SYNTH_RTL_FILES
+# Choices of an earlier synthesis for this one to follow, or empty
+SYNTH_GUIDE ?=
+
+export PYTHON MACROS DESIGN PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SDC RTL_FILES SYNTH_RTL_FILES SYNTH_GUIDE
 export FLOW_DIR := $(FLOW)
 export SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
 
@@ -71,8 +80,8 @@ $(MACRO_LEFS) $(MACRO_LIBS): $(VIEWS)/.assembled
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
 .SECONDEXPANSION:
-$(SYNTH)/synth.inputs: rtl/files.f $(RTL_FILES) $(CLOCK_GATE_MAP) tools/synth.tcl $(SDC) $(VIEWS)/.assembled FORCE
-	@$(PYTHON) scripts/stage_inputs.py $@ rtl/files.f $(SYNTH_RTL_FILES) tools/synth.tcl $(SDC) $(MACRO_LEFS) $(MACRO_LIBS) \
+$(SYNTH)/synth.inputs: rtl/files.f $(RTL_FILES) $(CLOCK_GATE_MAP) tools/synth.tcl $(SDC) $(VIEWS)/.assembled $(SYNTH_GUIDE) FORCE
+	@$(PYTHON) scripts/stage_inputs.py $@ rtl/files.f $(SYNTH_RTL_FILES) tools/synth.tcl $(SDC) $(MACRO_LEFS) $(MACRO_LIBS) $(SYNTH_GUIDE) \
 	  --word "$(SLOW_LIBS)" --word "$(DONT_USE)" --word "$(SYNTH_EFFORT)"
 
 $(FLOW)/%.inputs: $$(INPUTS_$$*) FORCE
@@ -260,6 +269,9 @@ timing-report:
 # Back end, from the clock tree to the hand-off views
 include flow/backend.mk
 
+# Functional ECO on the released layout
+include flow/functional_eco.mk
+
 # Four-state reset check and scan shift
 xcheck:
 	tools/xcheck.sh
@@ -271,7 +283,7 @@ xcheck-bad:
 	    echo "xcheck-bad: $$fault passed"; exit 1; \
 	  else echo "xcheck-bad: $$fault failed as it must"; fi; done
 
-SCAN_NETLIST ?= $(FLOW)/6_final.v
+SCAN_NETLIST ?= $(FINAL_FLOW)/6_final.v
 scan-shift: $(SCAN_NETLIST)
 	tools/scan_shift.sh $(SCAN_NETLIST)
 
@@ -317,15 +329,15 @@ TABLES := doc/tables
 
 doc-tables:
 	@mkdir -p $(BUILD)/doc
-	$(PYTHON) scripts/pin_order.py --def $(FLOW)/6_final.def --plan $(FLOW)/pin_order.csv --out $(BUILD)/doc/pins.csv \
+	$(PYTHON) scripts/pin_order.py --def $(FINAL_FLOW)/6_final.def --plan $(FINAL_FLOW)/pin_order.csv --out $(BUILD)/doc/pins.csv \
 	  --rst $(TABLES)/pin_order.rst --run "$(DOC_RUN)"
-	$(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --def $(FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) \
+	$(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL_FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) \
 	  --out $(BUILD)/doc/macro_ir.csv --rst $(TABLES)/macro_ir.rst --run "$(DOC_RUN)"
 	$(PYTHON) scripts/power_tables.py --report $(SIGNOFF_OUT)/report.json --instances $(SIGNOFF_OUT)/power/instances.tsv \
 	  --config signoff/$(DESIGN).toml --run "$(DOC_RUN)" --power $(TABLES)/power.rst --bumps $(TABLES)/supply_bumps.rst \
 	  --drop $(TABLES)/rail_drop.rst
 	$(PYTHON) scripts/timing_table.py --report $(SIGNOFF_OUT)/report.json --run "$(DOC_RUN)" --out $(TABLES)/timing.rst
-	$(PYTHON) scripts/unit_cells.py --synth $(SYNTH)/$(DESIGN).v --final $(FLOW)/6_final.v --run "$(DOC_RUN)" \
+	$(PYTHON) scripts/unit_cells.py --synth $(SYNTH)/$(DESIGN).v --final $(FINAL_FLOW)/6_final.v --run "$(DOC_RUN)" \
 	  --out $(TABLES)/unit_cells.rst
 	$(PYTHON) scripts/latency_histogram.py --log "$(SIGNOFF_OUT)/bench/run.test=workload.log" --fold 16 \
 	  --run "$(DOC_RUN)" --rst $(TABLES)/latency_histogram.rst
