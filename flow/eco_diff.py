@@ -28,6 +28,17 @@ SEGMENTS = [(2048, 1, 2), (1024, 1, 4), (1024, 3, 4), (1024, 1, 8), (1024, 7, 8)
 PATTERNS = sum(size for size, _, _ in SEGMENTS)
 MASK = (1 << PATTERNS) - 1
 
+# Endpoints in one miter of the cone proof
+CHUNK = 512
+
+# Cut points: fewest changed endpoints behind one, candidates tried in a round,
+# most released nets behind one, and most nets of the changed synthesis searched
+# for its new signal
+CUT_COVER = 8
+CUT_TRIES = 40
+CUT_CONE = 20000
+CUT_POOL = 20000
+
 # Fewest ones or zeros in a signature before it alone may pair a new net with
 # a released one
 STRONG = 64
@@ -596,12 +607,100 @@ class Prover:
             match = re.search(r"Verification failed for at least \d+ outputs:\s*(.*)", output)
             if not match:
                 raise NetlistError(f"the cone proof named no failing output: {output[-400:]}")
-            return "different", [int(name.split("_")[1]) for name in match.group(1).split()]
+            # The checker lists at most three outputs and then "...": take the names alone
+            failing = [int(number) for number in re.findall(r"\bendpoint_(\d+)\b", match.group(1))]
+            if not failing:
+                raise NetlistError(f"the cone proof named no failing output: {output[-400:]}")
+            # Every pair that the counterexample also separates differs too, so
+            # that one round settles all endpoints that fail on one pattern
+            counterexample = re.search(r"Input pattern:\s*(.*)", output)
+            if counterexample:
+                values = dict(re.findall(r"(leaf_[0-9a-f]+)=([01])", counterexample.group(1)))
+                values = {name: int(bit) for name, bit in values.items()}
+                # The output that the pattern was printed for must come out separated,
+                # or the pattern lacks leaves that matter, and only the outputs that
+                # the checker names count. The checker prints no value for some
+                # leaves, which are tried at 0, then at 1. Either way a pair called
+                # different only takes its new cone, so the patch stays correct.
+                shown = re.search(r"Output endpoint_(\d+): Value in Network1", output)
+                for default in (0, 1):
+                    separated = self.separated(pairs, values, default)
+                    if not shown or int(shown.group(1)) in separated:
+                        failing = sorted(set(failing) | set(separated))
+                        break
+            return "different", failing
         if "UNDECIDED" in output:
             return "open", []
         raise NetlistError(f"the cone proof gave no verdict: {output[-400:]}")
 
+    def value(self, side, net, leaves, default, memo):
+        """Value of a net under one assignment of the leaves, or None where a leaf has none."""
+        netlist, cones = self.sides[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            kind = cones.leaf_kind(current)
+            if kind is not None:
+                if kind[0] == "constant":
+                    memo[current] = int(kind[1])
+                else:
+                    # A leaf that the pattern leaves out takes the default: any full
+                    # assignment is a witness, since both values come from this evaluation
+                    memo[current] = leaves.get("leaf_" + digest(*kind), default)
+                stack.pop()
+                continue
+            if current in cones.alias:
+                sources, rows = [cones.alias[current]], None
+            else:
+                instance_name, pin = netlist.driver[current]
+                instance = netlist.instances[instance_name]
+                inputs = cones.inputs_of(instance)
+                pins = sorted(inputs)
+                sources = [inputs[name] for name in pins]
+                function = self.functions.get(instance.cell, {}).get(pin)
+                if function is not None:
+                    rows = truth_table(self.trees(function), tuple(pins))
+                elif function_of(instance.cell) == "ICG":
+                    rows = truth_table(("and", "CLK", ("or", "ENA", "SE")), tuple(pins))
+                else:
+                    raise NetlistError(f"no function of {instance.cell}/{pin} ({instance.name})")
+            missing = [source for source in sources if source not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            bits = [memo[source] for source in sources]
+            if None in bits:
+                memo[current] = None
+            elif rows is None:
+                memo[current] = bits[0]
+            else:
+                memo[current] = int("".join(str(bit) for bit in bits) in rows)
+            stack.pop()
+        return memo[net]
+
+    def separated(self, pairs, leaves, default):
+        """Positions of the pairs whose two cones differ under one assignment of the leaves."""
+        memos = {"old": {}, "new": {}}
+        positions = []
+        for position, (before, after) in enumerate(pairs):
+            old_value = self.value("old", before, leaves, default, memos["old"])
+            new_value = self.value("new", after, leaves, default, memos["new"])
+            if old_value is not None and new_value is not None and old_value != new_value:
+                positions.append(position)
+        return positions
+
     def run(self, pairs):
+        # Prove in chunks of neighbouring endpoints, so that a round that finds a
+        # few differences redoes one small miter, not all of them
+        answers = []
+        for start in range(0, len(pairs), CHUNK):
+            answers += self.run_chunk(pairs[start:start + CHUNK])
+        return answers
+
+    def run_chunk(self, pairs):
         answers = ["equal"] * len(pairs)
         remaining = list(range(len(pairs)))
         while remaining:
@@ -612,6 +711,7 @@ class Prover:
                 for position in failing:
                     answers[remaining[position]] = "different"
                 remaining = [index for position, index in enumerate(remaining) if position not in failing]
+                progress(f"cone proof: {len(failing)} more endpoints differ, {len(remaining)} left to prove")
                 continue
             # Prove each pair alone where the whole miter stays open
             for index in remaining:
@@ -695,6 +795,7 @@ class Difference:
         self.trees = functools.lru_cache(maxsize=None)(parse_function)
         self.old_signature = Signature(old, directions, functions, self.trees)
         self.new_signature = Signature(new, directions, functions, self.trees)
+        self.layout = layout
         self.resolver = Resolver(old, layout, directions)
         self.layout_names = set(layout.instances)
 
@@ -774,8 +875,15 @@ class Difference:
         unknown = [item for item, answer in zip(kept, answers) if answer == "unknown"]
         progress(f"endpoint proof: {answers.count('equal')} equal, {answers.count('different')} different, "
                  f"{answers.count('unknown')} open, which take their new cones")
+        # Changed endpoints by register or macro, bits of a bus together
+        groups = defaultdict(int)
+        for instance, pin, _, _ in changed + unknown:
+            groups[re.sub(r"\\\[\d+\\\]|\[\d+\]|\$_[A-Z0-9_]+_$", "", instance or pin) + f"/{pin}"] += 1
+        for name, count in sorted(groups.items()):
+            progress(f"changed endpoint {name}: {count}")
 
-        targets = [after for _, _, _, after in changed + unknown]
+        cuts, changed = self.cut_points(changed, None)
+        targets = [after for _, _, _, after in changed + unknown] + [net for _, net, _, _ in cuts]
         new_flops = [name for key, name in sorted(self.new_registers.items()) if key not in self.old_registers]
         for name in new_flops:
             instance = self.new.instances[name]
@@ -802,10 +910,216 @@ class Difference:
         if len(added) > limit:
             raise NetlistError(f"{len(added)} cells to add, over the limit of {limit}")
         self.changed = changed
+        self.cuts = cuts
         self.open_endpoints = unknown
         self.added = added
         self.created = created
         return self.patch()
+
+    # Cut points
+    # A change often reaches many endpoints through one signal, such as a write
+    # enable that now waits for one more condition. Building each of those
+    # endpoints' cones anew redraws all the logic behind that signal. A cut
+    # point is a released net whose loads, all moved to one net of the changed
+    # synthesis, make every endpoint behind it right; the patch then adds that
+    # net's cone and moves the loads.
+
+    def reverse_aliases(self):
+        if not hasattr(self, "_reverse_aliases"):
+            self._reverse_aliases = defaultdict(list)
+            for target, source in self.old.aliases:
+                self._reverse_aliases[source].append(target)
+        return self._reverse_aliases
+
+    def fan_in(self, net):
+        """Released nets in the logic cone of a net, leaves excluded."""
+        cones = self.old_signature
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or cones.leaf_kind(current) is not None:
+                continue
+            seen.add(current)
+            if current in cones.alias:
+                stack.append(cones.alias[current])
+                continue
+            instance = self.old.instances[self.old.driver[current][0]]
+            stack.extend(cones.inputs_of(instance).values())
+        return seen
+
+    def fan_out(self, cut, most):
+        """Released nets behind a net up to the endpoints, and those endpoints, or None past most nets."""
+        cone = set()
+        endpoints = []
+        stack = [cut]
+        seen = {cut}
+        while stack:
+            net = stack.pop()
+            if net in self.old.outputs:
+                endpoints.append((None, net, net))
+            followers = list(self.reverse_aliases().get(net, []))
+            for instance_name, pin in self.old.loads.get(net, []):
+                instance = self.old.instances[instance_name]
+                if REGISTER.match(instance.cell) or instance.cell.startswith("fakeram"):
+                    endpoints.append((instance_name, pin, net))
+                    continue
+                view = self.directions[instance.cell]
+                followers.extend(out for name, out in instance.pins.items() if view.get(name) == "OUTPUT")
+            for follower in followers:
+                if follower not in seen:
+                    seen.add(follower)
+                    cone.add(follower)
+                    stack.append(follower)
+            if len(cone) > most:
+                return None
+        return cone, endpoints
+
+    def forced(self, cut, value, cone, nets):
+        """Released signatures of nets with the cut net held at a value."""
+        cones = self.old_signature
+        memo = {cut: value}
+        for net in nets:
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                if current not in cone:
+                    memo[current] = cones.of(current)
+                    stack.pop()
+                    continue
+                if current in cones.alias:
+                    source = cones.alias[current]
+                    if source in memo:
+                        memo[current] = memo[source]
+                        stack.pop()
+                    else:
+                        stack.append(source)
+                    continue
+                instance_name, pin = self.old.driver[current]
+                instance = self.old.instances[instance_name]
+                inputs = cones.inputs_of(instance)
+                missing = [source for source in inputs.values() if source not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                memo[current] = cones.combine(instance, pin, {name: memo[source] for name, source in inputs.items()})
+                stack.pop()
+        return memo
+
+    def new_fan_in(self, nets, most):
+        cones = self.new_signature
+        seen = set()
+        stack = list(nets)
+        while stack and len(seen) <= most:
+            current = stack.pop()
+            if current in seen or cones.leaf_kind(current) is not None:
+                continue
+            seen.add(current)
+            if current in cones.alias:
+                stack.append(cones.alias[current])
+                continue
+            instance = self.new.instances[self.new.driver[current][0]]
+            stack.extend(cones.inputs_of(instance).values())
+        return seen
+
+    def cut_points(self, changed, new_flops):
+        """Cut points that settle groups of changed endpoints, and the endpoints that remain."""
+        after_of = {(instance, pin): after for instance, pin, _, after in self.endpoints()}
+        remaining = [item for item in changed if item[0] is not None]
+        ports = [item for item in changed if item[0] is None]
+        taken = set()
+        cuts = []
+        while True:
+            cover = defaultdict(int)
+            for _, _, before, _ in remaining:
+                for net in self.fan_in(before):
+                    cover[net] += 1
+            candidates = [net for net, count in cover.items() if count >= CUT_COVER and net not in taken]
+            # The nets that reach the most changed endpoints, nearest to them first
+            candidates.sort(key=lambda net: -cover[net])
+            outs = {}
+            for cut in candidates[:CUT_TRIES * 4]:
+                found = self.fan_out(cut, CUT_CONE)
+                if found is not None and not found[0] & taken and self.layout_loads(cut) is not None:
+                    outs[cut] = found
+            best = None
+            for cut in sorted(outs, key=lambda net: (-cover[net], len(outs[net][0])))[:CUT_TRIES]:
+                if best is not None and cover[cut] < best[0]:
+                    break
+                cone, endpoints = outs[cut]
+                # Values that the cut must take under each pattern for every
+                # endpoint behind it to give the changed synthesis's value
+                nets = [net for _, _, net in endpoints]
+                low = self.forced(cut, 0, cone, nets)
+                high = self.forced(cut, MASK, cone, nets)
+                allow_low = allow_high = MASK
+                for instance, pin, net in endpoints:
+                    after = after_of.get((instance, pin)) if instance is not None else net
+                    if after is None:
+                        continue  # a released register that the change no longer has
+                    target = self.new_signature.of(after)
+                    allow_low &= ~(low[net] ^ target)
+                    allow_high &= ~(high[net] ^ target)
+                if (allow_low | allow_high) & MASK != MASK:
+                    continue
+                ones = allow_high & ~allow_low & MASK
+                zeros = allow_low & ~allow_high & MASK
+                # A net of the changed synthesis with those values, built from the
+                # fewest new cells
+                fixed = [item for item in remaining if item[2] in cone or item[2] == cut]
+                pool = self.new_fan_in([after for _, _, _, after in fixed], CUT_POOL)
+                for net in pool:
+                    value = self.new_signature.of(net)
+                    if value & zeros or ones & ~value:
+                        continue
+                    added, _, _ = self.walk([net], [])
+                    cost = len(added)
+                    if best is None or (len(fixed), -cost) > (best[0], -best[1]):
+                        best = (len(fixed), cost, cut, net, cone, fixed)
+            if best is None or best[1] >= best[0]:
+                break
+            count, cost, cut, net, cone, fixed = best
+            progress(f"cut point {cut}: its loads move to {net} ({cost} new cells), which settles {count} changed endpoints")
+            cuts.append((cut, net, count, cost))
+            taken |= cone | {cut}
+            remaining = [item for item in remaining if item not in fixed]
+        return cuts, remaining + ports
+
+    def layout_loads(self, cut):
+        """Pins of the released layout that read a cut net, or None where the layout cannot show them."""
+        found = self.resolver.reference(cut)
+        if found is None or found[0] != "pin":
+            return None
+        driver = self.layout.instances[found[1]]
+        net = driver.pins.get(found[2])
+        if net is None:
+            return None
+        loads = set(self.layout.loads.get(net, []))
+        # Repair can move loads behind buffers or a clone of the driver: every load
+        # of the synthesis must be a load of that net or lie behind its buffers
+        behind = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for instance_name, pin in self.layout.loads.get(current, []):
+                behind.add((instance_name, pin))
+                instance = self.layout.instances[instance_name]
+                if function_of(instance.cell) in BUFFERS:
+                    view = self.directions[instance.cell]
+                    stack.extend(out for name, out in instance.pins.items() if view.get(name) == "OUTPUT")
+        synthesized = list(self.old.loads.get(cut, []))
+        for target in self.reverse_aliases().get(cut, []):
+            synthesized.extend(self.old.loads.get(target, []))
+        for instance_name, pin in synthesized:
+            instance = self.layout.instances.get(instance_name)
+            if instance is None or pin not in instance.pins:
+                return None
+            if (instance_name, pin) not in behind:
+                loads.add((instance_name, pin))
+        return sorted(loads)
 
     def walk(self, targets, new_flops):
         added = {name: self.new.instances[name] for name in new_flops}
@@ -870,6 +1184,10 @@ class Difference:
                 ports.append((pin, self.connection(after, False), before, after))
             else:
                 reconnects.append((instance, pin, self.connection(after, pin in ("CLK", "clk")), before, after))
+        # The loads of each cut point move to its new net
+        for cut, net, _, _ in self.cuts:
+            for instance, pin in self.layout_loads(cut):
+                reconnects.append((instance, pin, self.connection(net, False), cut, net))
         removed = sorted(name for key, name in self.old_registers.items() if key not in self.new_registers)
         return {
             "cells": cells,
@@ -877,6 +1195,7 @@ class Difference:
             "ports": ports,
             "removed_registers": removed,
             "changed": len(self.changed),
+            "cuts": self.cuts,
             "open": len(self.open_endpoints),
             "old_cells": len(self.old.instances),
             "new_cells": len(self.new.instances),
@@ -966,6 +1285,8 @@ def main():
         "endpoints_changed": result["changed"],
         "endpoints_open": result["open"],
         "registers_removed": result["removed_registers"],
+        "cut_points": [{"net": cut, "new_net": net, "endpoints_settled": count, "cells": cost}
+                       for cut, net, count, cost in result["cuts"]],
         "release_cells": result["old_cells"],
         "changed_cells": result["new_cells"],
         "added": [{"name": name, "master": master, "synthesized_as": source} for name, master, source, _ in result["cells"]],

@@ -576,11 +576,18 @@ proc report_touched {stage file endpoints} {
 # Keep the start cells as they are through the repair
 # Only new cells may then be sized, and buffers added, so that no start cell
 # is resized and moved by the legalizer.
+# They are locked as well, because the repair legalizes the buffers that it
+# adds and moved a start cell by one site to make room for one.
 set kept {}
+set pinned {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch true
         lappend kept $inst
+    }
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend pinned $inst
     }
 }
 
@@ -611,6 +618,9 @@ foreach inst $kept {
     $inst setDoNotTouch false
 }
 legalize_new $block $start_cells
+foreach inst $pinned {
+    $inst setPlacementStatus PLACED
+}
 
 # Unroute every net whose pins changed or moved
 set touched [dict create]
@@ -680,7 +690,8 @@ set swapped 0
 dict for {name placement} $start_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [lrange [placement_of $inst] 1 2] ne [lrange $placement 1 2]} {
-        puts "eco: start cell $name moved or went"
+        set now [expr {$inst eq "NULL" ? "gone" : [placement_of $inst]}]
+        puts "eco: start cell $name moved or went: $placement in the release, $now now"
         incr moved
     } elseif {[lindex [placement_of $inst] 0] ne [lindex $placement 0]} {
         incr swapped

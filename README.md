@@ -112,8 +112,12 @@ checkout with its full history:
    function, not structure. Random patterns at the registers, ports and
    macro outputs separate the changed endpoints, every other endpoint is
    proved unchanged, and each released signal that a new cone reuses is
-   proved equal before the patch may take it. It stops when a patch would add
-   more than `ECO_CELL_LIMIT` cells (400).
+   proved equal before the patch may take it. Where many changed endpoints
+   lie behind one released net, such as the write enable of a bank, it looks
+   for a cut point: a net whose loads, all moved to one signal of the changed
+   synthesis, make every endpoint behind it right on all patterns. The patch
+   then moves those loads and leaves the logic behind them as it is. It stops
+   when a patch would add more than `ECO_CELL_LIMIT` cells (400).
 4. `make eco-layout` adds the cells beside what they connect to, with every
    released cell locked, hangs new flops on the nearest clock leaf and
    scan_en net, splices them into a scan chain, repairs only the touched
