@@ -36,8 +36,12 @@ CHUNK = 512
 # for its new signal
 CUT_COVER = 8
 CUT_TRIES = 40
-CUT_CONE = 20000
+CUT_CONE = 1000
 CUT_POOL = 20000
+CUT_PROOFS = 80
+CUT_CHOICES = 8
+CUT_CELLS = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R"}
+CUT_INVERTER = "INVx1_ASAP7_75t_R"
 
 # Fewest ones or zeros in a signature before it alone may pair a new net with
 # a released one
@@ -737,6 +741,7 @@ class Resolver:
     def __init__(self, old, layout, directions):
         self.old = old
         self.layout = layout
+        self.cut_cones = set()
         self.directions = directions
 
     def reference(self, net):
@@ -796,6 +801,7 @@ class Difference:
         self.old_signature = Signature(old, directions, functions, self.trees)
         self.new_signature = Signature(new, directions, functions, self.trees)
         self.layout = layout
+        self.cut_cones = set()
         self.resolver = Resolver(old, layout, directions)
         self.layout_names = set(layout.instances)
 
@@ -823,7 +829,7 @@ class Difference:
         if net in self.matches:
             return self.matches[net]
         value = self.new_signature.of(net)
-        candidates = self.by_signature.get(value, [])
+        candidates = [old_net for old_net in self.by_signature.get(value, []) if old_net not in self.cut_cones]
         if not strong(value):
             structure = self.new_structure.of(net)
             candidates = [old_net for old_net in candidates if self.old_structure.of(old_net) == structure]
@@ -856,6 +862,7 @@ class Difference:
             yield None, port, port, port
 
     def run(self, limit, seconds):
+        self.proof_seconds = seconds
         prover = Prover(self.old, self.new, self.directions, self.functions, self.trees, seconds, self.proof_folder)
 
         # Split the endpoints by simulation, then prove every one that it calls unchanged
@@ -883,7 +890,7 @@ class Difference:
             progress(f"changed endpoint {name}: {count}")
 
         cuts, changed = self.cut_points(changed, None)
-        targets = [after for _, _, _, after in changed + unknown] + [net for _, net, _, _ in cuts]
+        targets = [after for _, _, _, after in changed + unknown] + [spec[1] for _, spec, _, _ in cuts if spec[0] == "net"]
         new_flops = [name for key, name in sorted(self.new_registers.items()) if key not in self.old_registers]
         for name in new_flops:
             instance = self.new.instances[name]
@@ -1038,17 +1045,23 @@ class Difference:
                 for net in self.fan_in(before):
                     cover[net] += 1
             candidates = [net for net, count in cover.items() if count >= CUT_COVER and net not in taken]
-            # The nets that reach the most changed endpoints, nearest to them first
-            candidates.sort(key=lambda net: -cover[net])
+            # The nets with the fewest unchanged endpoints behind them, and then
+            # the most changed ones: a net that also reaches many unchanged
+            # endpoints is seldom the signal that the change touched
+            changed_nets = {item[2] for item in remaining}
             outs = {}
-            for cut in candidates[:CUT_TRIES * 4]:
+            for cut in candidates:
                 found = self.fan_out(cut, CUT_CONE)
-                if found is not None and not found[0] & taken and self.layout_loads(cut) is not None:
+                if found is not None and not found[0] & taken:
                     outs[cut] = found
-            best = None
-            for cut in sorted(outs, key=lambda net: (-cover[net], len(outs[net][0])))[:CUT_TRIES]:
-                if best is not None and cover[cut] < best[0]:
-                    break
+
+            def unchanged(net):
+                return sum(1 for _, _, endpoint in outs[net][1] if endpoint not in changed_nets)
+
+            ranked = sorted(outs, key=lambda net: (unchanged(net), -cover[net], net))
+            ranked = [net for net in ranked if self.layout_loads(net) is not None][:CUT_TRIES]
+            options = []
+            for cut in ranked:
                 cone, endpoints = outs[cut]
                 # Values that the cut must take under each pattern for every
                 # endpoint behind it to give the changed synthesis's value
@@ -1071,22 +1084,167 @@ class Difference:
                 # fewest new cells
                 fixed = [item for item in remaining if item[2] in cone or item[2] == cut]
                 pool = self.new_fan_in([after for _, _, _, after in fixed], CUT_POOL)
-                for net in pool:
+                choices = []
+                for net in sorted(pool):
                     value = self.new_signature.of(net)
                     if value & zeros or ones & ~value:
                         continue
                     added, _, _ = self.walk([net], [])
-                    cost = len(added)
-                    if best is None or (len(fixed), -cost) > (best[0], -best[1]):
-                        best = (len(fixed), cost, cut, net, cone, fixed)
-            if best is None or best[1] >= best[0]:
+                    if len(added) < len(fixed):
+                        choices.append((len(added), net))
+                # Several nets can agree with the cut's values on every pattern
+                # and still differ, so the cheapest few go to the proof
+                for cost, net in sorted(choices)[:CUT_CHOICES]:
+                    options.append((len(fixed), cost, cut, ("net", net), cone, fixed, endpoints))
+                # Or one new gate: the cut net and a released signal, which holds
+                # the condition that the change adds to it
+                for operation, signal in self.gate_choices(cut, cone, ones, zeros):
+                    options.append((len(fixed), 1 + operation.endswith("n"), cut, (operation, signal), cone, fixed, endpoints))
+            # Simulation only proposes: the first option that the proof confirms is taken
+            progress(f"cut points: {len(options)} options that simulation allows")
+            accepted = None
+            options.sort(key=lambda item: (item[3][0] == "net", -item[0]))
+            for option in options[:CUT_PROOFS]:
+                count, cost, cut, net, cone, fixed, endpoints = option
+                verdict = self.prove_cut(cut, net, endpoints, after_of)
+                progress(f"cut point {cut} to {' '.join(net)}: {verdict}")
+                if verdict == "equal":
+                    accepted = option
+                    break
+            if accepted is None:
                 break
-            count, cost, cut, net, cone, fixed = best
-            progress(f"cut point {cut}: its loads move to {net} ({cost} new cells), which settles {count} changed endpoints")
+            count, cost, cut, net, cone, fixed, endpoints = accepted
+            progress(f"cut point {cut}: its loads move to {' '.join(net)} ({cost} new cells), which settles {count} changed endpoints")
             cuts.append((cut, net, count, cost))
             taken |= cone | {cut}
             remaining = [item for item in remaining if item not in fixed]
+        # Released signals behind a cut point change their meaning, so no new cone may reuse them
+        self.cut_cones = taken
+        self.matches = {}
         return cuts, remaining + ports
+
+    def gate_choices(self, cut, cone, ones, zeros):
+        """Released signals that, through one gate with the cut net, give the cut's values.
+
+        An AND takes the cut net and a signal or its inverse, an OR likewise.
+        Of the signals that fit every pattern, those that change the cut net on
+        the fewest patterns come first, since the change is the smallest one
+        that the patterns demand."""
+        value = self.old_signature.of(cut)
+        found = []
+        for signal_value, nets in self.by_signature.items():
+            if signal_value in (0, MASK) or not strong(signal_value):
+                continue
+            for inverted in (False, True):
+                signal = signal_value ^ MASK if inverted else signal_value
+                if not ones & ~value and not ones & ~signal and not signal & zeros & value:
+                    operation, changes = "and", value & ~signal
+                elif not zeros & value and not signal & zeros and not ones & ~value & ~signal:
+                    operation, changes = "or", ~value & signal & MASK
+                else:
+                    continue
+                for net in nets:
+                    if net != cut and net not in cone and self.resolver.reference(net) is not None:
+                        found.append((bin(changes).count("1"), operation + ("n" if inverted else ""), net))
+                        break
+        found.sort()
+        return [(operation, net) for _, operation, net in found[:CUT_CHOICES]]
+
+    def prove_cut(self, cut, net, endpoints, after_of):
+        """Proof that moving the loads of a cut net to a new signal makes every endpoint behind it right."""
+        patched = Netlist(self.old.path + " with a cut point")
+        patched.inputs = self.old.inputs
+        patched.outputs = self.old.outputs
+        patched.instances = dict(self.old.instances)
+        patched.aliases = list(self.old.aliases)
+        patched.driver = dict(self.old.driver)
+        kind, net = net
+        if kind != "net":
+            if kind.endswith("n"):
+                inverter = Instance("cut/inverter", CUT_INVERTER)
+                inverter.pins = {"A": net, "Y": "cut/inverted"}
+                patched.instances[inverter.name] = inverter
+                patched.driver["cut/inverted"] = (inverter.name, "Y")
+                net = "cut/inverted"
+            gate = Instance("cut/gate", CUT_CELLS[kind.rstrip("n")])
+            gate.pins = {"A": cut, "B": net, "Y": "cut/gate"}
+            patched.instances[gate.name] = gate
+            patched.driver["cut/gate"] = (gate.name, "Y")
+            return self.prove_moved(patched, cut, "cut/gate", endpoints, after_of)
+        # The new net's cone, copied under new names down to leaves that the
+        # released synthesis has, so that both sides read the same leaves
+        cones = self.new_signature
+        names = {}
+
+        def copy(source):
+            if source in names:
+                return names[source]
+            kind = cones.leaf_kind(source)
+            if kind is not None and kind[0] == "register" and kind[1] in self.old_registers:
+                instance = self.old.instances[self.old_registers[kind[1]]]
+                names[source] = instance.pins[kind[2]]
+            elif kind is not None and kind[0] in ("port", "constant"):
+                names[source] = source
+            elif kind is not None and kind[0] == "macro":
+                names[source] = self.old.instances[kind[1]].pins[kind[2]]
+            else:
+                names[source] = "cut/" + source
+            return names[source]
+
+        stack = [net]
+        done = set()
+        while stack:
+            source = stack.pop()
+            if source in done:
+                continue
+            done.add(source)
+            target = copy(source)
+            if not target.startswith("cut/"):
+                continue
+            if source in cones.alias:
+                patched.aliases.append((target, copy(cones.alias[source])))
+                stack.append(cones.alias[source])
+                continue
+            driver_name, driver_pin = self.new.driver[source]
+            instance = self.new.instances[driver_name]
+            # A register that only the changed synthesis has keeps its name, so
+            # that it is the same leaf on both sides
+            copied = Instance(driver_name if REGISTER.match(instance.cell) else "cut/" + driver_name, instance.cell)
+            view = self.directions[instance.cell]
+            for pin, pin_net in instance.pins.items():
+                copied.pins[pin] = copy(pin_net)
+                if view.get(pin) == "OUTPUT":
+                    patched.driver[copy(pin_net)] = (copied.name, pin)
+                elif not REGISTER.match(instance.cell):
+                    stack.append(pin_net)
+            patched.instances[copied.name] = copied
+        return self.prove_moved(patched, cut, names[net], endpoints, after_of)
+
+    def prove_moved(self, patched, cut, moved, endpoints, after_of):
+        # The cut's loads read the new signal
+        for instance_name, pin in self.old.loads.get(cut, []):
+            if patched.instances[instance_name] is self.old.instances[instance_name]:
+                copied = Instance(instance_name, self.old.instances[instance_name].cell)
+                copied.pins = dict(self.old.instances[instance_name].pins)
+                patched.instances[instance_name] = copied
+            patched.instances[instance_name].pins[pin] = moved
+        patched.aliases = [(target, moved if source == cut else source) for target, source in patched.aliases]
+        pairs = []
+        for instance, pin, endpoint_net in endpoints:
+            after = after_of.get((instance, pin)) if instance is not None else endpoint_net
+            if after is None:
+                continue
+            pairs.append((moved if endpoint_net == cut else endpoint_net, after))
+        prover = Prover(patched, self.new, self.directions, self.functions, self.trees, self.proof_seconds,
+                        Path(self.proof_folder) / "cut")
+        # The first chunk that differs or stays open rejects the cut
+        for start in range(0, len(pairs), CHUNK):
+            verdict, failing = prover.check(pairs[start:start + CHUNK])
+            if verdict == "different":
+                return f"{len(failing)} or more of {len(pairs)} endpoints different"
+            if verdict != "equal":
+                return f"the proof of {len(pairs)} endpoints stayed open"
+        return "equal"
 
     def layout_loads(self, cut):
         """Pins of the released layout that read a cut net, or None where the layout cannot show them."""
@@ -1184,10 +1342,26 @@ class Difference:
                 ports.append((pin, self.connection(after, False), before, after))
             else:
                 reconnects.append((instance, pin, self.connection(after, pin in ("CLK", "clk")), before, after))
-        # The loads of each cut point move to its new net
-        for cut, net, _, _ in self.cuts:
+        # The loads of each cut point move to its new signal
+        for number, (cut, spec, _, _) in enumerate(self.cuts):
+            if spec[0] == "net":
+                target = self.connection(spec[1], False)
+            else:
+                name = f"eco_cut{number}"
+                for used in (name, name + "_inverter"):
+                    if used in names:
+                        raise NetlistError(f"added cell {used} has the name of a released cell")
+                    names.add(used)
+                target = ("net", name)
+                signal = self.resolver.reference(spec[1])
+                if spec[0].endswith("n"):
+                    cells.append((name + "_inverter", CUT_INVERTER, f"cut {cut}",
+                                  [("A", signal), ("Y", ("net", name + "_inverted"))]))
+                    signal = ("net", name + "_inverted")
+                cells.append((name, CUT_CELLS[spec[0].rstrip("n")], f"cut {cut}",
+                              [("A", self.resolver.reference(cut)), ("B", signal), ("Y", target)]))
             for instance, pin in self.layout_loads(cut):
-                reconnects.append((instance, pin, self.connection(net, False), cut, net))
+                reconnects.append((instance, pin, target, cut, " ".join(spec)))
         removed = sorted(name for key, name in self.old_registers.items() if key not in self.new_registers)
         return {
             "cells": cells,
@@ -1285,8 +1459,8 @@ def main():
         "endpoints_changed": result["changed"],
         "endpoints_open": result["open"],
         "registers_removed": result["removed_registers"],
-        "cut_points": [{"net": cut, "new_net": net, "endpoints_settled": count, "cells": cost}
-                       for cut, net, count, cost in result["cuts"]],
+        "cut_points": [{"net": cut, "new_signal": " ".join(spec), "endpoints_settled": count, "cells": cost}
+                       for cut, spec, count, cost in result["cuts"]],
         "release_cells": result["old_cells"],
         "changed_cells": result["new_cells"],
         "added": [{"name": name, "master": master, "synthesized_as": source} for name, master, source, _ in result["cells"]],
