@@ -12,7 +12,7 @@ ECO_RTL_PATCH ?=
 RELEASE_SEED ?=
 
 # Most cells that a patch may add before the difference counts as restructured
-# On the RTL of main the patch built endpoint by endpoint needs 2,743 cells,
+# On the RTL of main the patch built endpoint by endpoint needs 2,740 cells,
 # and with a limit of 3,000 its incremental route left 1,712 congested gcells
 # and 15,295 router violations (run E2), so the limit stays at an ECO's size.
 ECO_CELL_LIMIT ?= 400

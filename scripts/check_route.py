@@ -11,7 +11,7 @@ ENTRY_LINES = [
     ("type", re.compile(r"violation type: (.+)")),
     ("sources", re.compile(r"\tsrcs:( .*)?")),
     ("comment", re.compile(r"\tcomment: (.+)")),
-    ("box", re.compile(r"\tbbox = \((-?[\d.]+), (-?[\d.]+)\) - \((-?[\d.]+), (-?[\d.]+)\) on Layer (\S+)")),
+    ("box", re.compile(r"\tbbox = \( ?(-?[\d.]+), (-?[\d.]+) ?\) - \( ?(-?[\d.]+), (-?[\d.]+) ?\) on Layer (\S+)")),
 ]
 
 
