@@ -352,3 +352,25 @@ in this folder.
      - 70,329 final (33 added to 70,296)
      - as release 1.1
      - Functional ECO trial
+   * - F7
+     - 295f89a (RTL of 191dde3)
+     - every bench run from zero and random start values, seeds 1 to 8
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - Bench runs from zero and random start values on the merged bench
+   * - E2
+     - 63bf347 changed to the RTL of 191dde3 (commits 295f89a to 8c03cbe)
+     - functional ECO; with a cut point by simulation to GDS, with the endpoint patch to detailed route
+     - +13.1 (flow's extraction, rejected patch)
+     - 0.0
+     - +10.0
+     - none (rejected patch); 1,712 congested gcells (endpoint patch)
+     - 0 markers (rejected patch); 15,295 (endpoint patch)
+     - 70,556 final (260 added), rejected: equivalence failed
+     - as release 1.1
+     - Functional ECO of the region entry parity injection

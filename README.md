@@ -26,6 +26,8 @@ signal layers.
 ## Targets and results
 
 The design is **signed off** and released as release 1.1 (commit 63bf347).
+The RTL on main is ahead of it and has no layout or sign-off figures (see
+Releases).
 Its release run S8, `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout with an empty build folder and the specification's lock beside it,
 ended with `SIGNOFF PASS guwahati_sf: 29 passed`, with the release bars
@@ -90,6 +92,12 @@ clock report (run R6).
 Take release 1.1 for integration. Its views are built by `make handoff`
 from a clean checkout of its commit, and its layout is that of run S6.
 
+Release 1.2, the region entry parity injection made by a functional ECO on
+the routed database of release 1.1, is not made. Its ECO run E2
+([runs/e2-functional-eco-release-1.2.rst](runs/e2-functional-eco-release-1.2.rst))
+found no patch that was both small enough to route and proved equal to the
+changed RTL, so no record or release run of 1.2 exists.
+
 ## Functional ECO
 
 A functional change after release 1.1 (commit 63bf347, the design of run S6)
@@ -128,6 +136,17 @@ checkout with its full history:
    and GDS in `build/eco/flow` with the flow's own final stage, and checks
    for the withdrawn macro.
 
+State on the RTL of main (run E2): the difference finds 525 changed
+endpoints, 480 of them the way registers of the four banks behind the write
+enable that a region entry error now holds low. No proved cut point settles
+them, and built endpoint by endpoint the patch needs 2,740 cells, so
+`make eco-diff` stops at the limit, and so do `make eco-all` and `make
+signoff`, which takes the ECO layout as the final one. With a limit of 3,000
+the patch did not route (1,712 congested gcells). A first cut point chosen by
+simulation alone routed clean and passed the frozen check, but the
+equivalence check found 741 registers different, which is why cut points are
+now proved before use.
+
 `make eco-equivalence` proves the ECO netlist equal to the changed RTL with
 the project's two equivalence steps, `make eco-equivalence-bad` shows that
 the proof refuses an added flop with an open or miswired data pin, `make
@@ -157,9 +176,13 @@ Closed:
   chain of the final netlist, the four-state reset check, the macro IR
   figures, the latency histogram and the pin order.
 
-Open: nothing. signoff/pending is empty since run S6, whose mutation
-check caught 27 of 30 and 18 of 20 with the parity step in every bank, and
-whose clock report found the macros 51.1 to 57.4 ps ahead at the fast corner.
+Open: the layout of main's RTL. Release 1.1 (commit 63bf347) is signed off
+and signoff/pending is empty for it since run S6, whose mutation check caught
+27 of 30 and 18 of 20 with the parity step in every bank, and whose clock
+report found the macros 51.1 to 57.4 ps ahead at the fast corner. The RTL on
+main adds CONTROL[6] and three fixes; its functional ECO on the release's
+routed database is not closed (run E2, see Functional ECO), so `make signoff`
+on main stops before sign-off, and release 1.2 is not made.
 
 Known weaknesses, listed in [tb/README.rst](tb/README.rst) and the run
 records:
@@ -172,11 +195,16 @@ records:
   adds CONTROL.inject_region_parity (CONTROL[6]) for the next
   release, with its interface, reference model, outside review (section
   "Review of the region entry parity injection" of "Design review") and
-  the parity run's region entry parity step, which passes on it. That RTL
-  has no layout yet: release 1.2 is to be made from it by a functional ECO
-  on the routed database of release 1.1, which has not landed, so a
-  `make signoff` of this checkout would lay the changed RTL out anew and is
-  not release 1.2.
+  the parity run's region entry parity step, which passes on it, and every
+  bench run passes on it from zero and random start values on seeds 1 to 8
+  (run F7). That RTL has no layout: its functional ECO on the routed
+  database of release 1.1 found no routable patch proved equal to it (run
+  E2), and the sign-off configuration takes the ECO layout, so `make
+  signoff` of this checkout stops at the ECO's difference.
+- The difference finder's simulation of 10,240 patterns proposed a cut point
+  that was wrong at 741 registers; only its proofs and the equivalence check
+  can be trusted, and the 80 cut point options that it tries per round did
+  not include a proved one on main's RTL.
 - Known faults of release 1.1, none reachable from its ports without a real
   parity error in a region entry: UE_LOG records the bank of the pass and
   the lowest bad way for a region entry error, where the interface gives
@@ -223,7 +251,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, both netlists, SPEF and SDC, each read back; it needs a whole sign-off run, and `KEEP_FINAL=1` takes the final layout and that run as they stand |
 | `make handoff-bad` | the bad inputs that every read-back and the withdrawn-shape check must refuse |
 | `make doc-tables` | the generated tables of the documents, from the final layout and the sign-off run (`DOC_RUN` names the run) |
-| `make signoff` | the whole level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 15 minutes to GDS and one to two hours for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole level from a clean checkout to GDS by the functional ECO on release 1.1, then the sign-off command and the project's own scripts (one to two hours for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); on main's RTL it stops at the ECO's difference (run E2), and release 1.1 is signed off from a checkout of its own commit |
 | `make picture`, `make routed-picture` | the layout picture by unit from the final DEF, and the routed view from the GDS |
 | `make worst-paths WORST_RUN=build/signoff/full` | the five worst setup and hold paths of a sign-off run, as a table for a run record |
 | `make drc-windows WORST_RUN=build/signoff/full` | the map of the windows that the DRC deck of a sign-off run ran on, and its markers by rule |
