@@ -150,6 +150,40 @@ reach the cases that separate it. The netlist was rejected, and no slack,
 IR, clock lead or hold figures of a whole sign-off run exist for it. The
 difference finder now proves each cut point before it may take one.
 
+Cut points that prove, found outside the finder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the RTL the bank change forces ``o_write`` low in the branch that sets
+``o_ue_region``, and ``o_ue_region`` is set nowhere else, so the new write
+enable is the old one gated by the inverse of that flag, which the register
+``u_bank0.u_ue_region`` stores. Trying that signal with every released net
+that has all 121 changed endpoints of bank 0 behind it, and no unchanged one,
+in the finder's own proof gave two cuts that prove equal on all 121:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut net (released synthesis)
+     - Cell
+     - New signal
+     - Proof
+   * - ``_039065_``
+     - OR3x1
+     - AND of the cut and the inverse of the data net of ``u_bank0.u_ue_region``
+     - equal
+   * - ``_039066_``
+     - INVx1
+     - OR of the cut and the data net of ``u_bank0.u_ue_region``
+     - equal
+
+Every other form on those two nets, and all four forms on seven other such
+nets, differ. Either cut alone settles the bank, so bank 0 needs one new
+cell (the OR on ``_039066_``), and the other banks most likely the same. The finder does not reach them: simulation never enters the region
+entry error branch, so it allows 195 to 1,459 options and cannot rank the
+flag first, and its ranking by the unit's own stored signals and by the
+signals that the new cones add did not bring the flag into the first 200
+proofs either (trials on the working tree, not committed).
+
 Why no patch was found
 ----------------------
 
@@ -169,8 +203,8 @@ Not run
 No whole sign-off run was made on any ECO layout of this RTL, so the record
 run and the release run of release 1.2 are not made. Synthesis of the
 changed RTL with its write enable kept as a named net, which would give a cut
-point by name, was not tried; neither was a patch of the bank change written
-by hand.
+point by name, was not tried. The proved cut of bank 0 above was not taken
+into a patch, and the corresponding cuts of banks 1 to 3 were not searched.
 
 Run times at 8 threads: each synthesis about 2 minutes, the difference with
 its proofs 7 to 25 minutes, the layout stage 1 to 3 minutes with the small
