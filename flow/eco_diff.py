@@ -504,6 +504,41 @@ class Signature(Cones):
         raise NetlistError(f"no function of {instance.cell}/{pin} ({instance.name})")
 
 
+class Witnesses(Cones):
+    """Values under the counterexamples of the proofs, one bit for each.
+
+    Evaluation runs on the full width of the random patterns, so that the
+    Liberty functions' inversions need no other mask; only the low bits, one
+    for each counterexample, mean anything."""
+
+    def __init__(self, netlist, directions, functions, trees, witnesses):
+        super().__init__(netlist, directions)
+        self.functions = functions
+        self.trees = trees
+        self.witnesses = witnesses[:PATTERNS]
+        self.mask = (1 << len(self.witnesses)) - 1
+
+    def leaf(self, kind):
+        if kind[0] == "constant":
+            return MASK if kind[1] == "1" else 0
+        name = "leaf_" + digest(*kind)
+        value = 0
+        for index, (values, default) in enumerate(self.witnesses):
+            value |= values.get(name, default) << index
+        return value
+
+    def combine(self, instance, pin, inputs):
+        function = self.functions.get(instance.cell, {}).get(pin)
+        if function is not None:
+            return evaluate(self.trees(function), inputs)
+        if function_of(instance.cell) == "ICG":
+            return evaluate(("and", "CLK", ("or", "ENA", "SE")), inputs)
+        raise NetlistError(f"no function of {instance.cell}/{pin} ({instance.name})")
+
+    def of(self, net):
+        return super().of(net) & self.mask
+
+
 def strong(value):
     ones = bin(value).count("1")
     return min(ones, PATTERNS - ones) >= STRONG
@@ -531,6 +566,9 @@ class Prover:
         self.seconds = seconds
         self.folder = Path(folder)
         self.folder.mkdir(parents=True, exist_ok=True)
+        # Leaf assignments that separated a pair, each with the value of the
+        # leaves that it leaves out: patterns that the random ones missed
+        self.witnesses = []
 
     def cones(self, side, nets):
         """BLIF gates of the cones of these nets, and the leaves that they read."""
@@ -631,6 +669,8 @@ class Prover:
                     separated = self.separated(pairs, values, default)
                     if not shown or int(shown.group(1)) in separated:
                         failing = sorted(set(failing) | set(separated))
+                        if separated:
+                            self.witnesses.append((values, default))
                         break
             return "different", failing
         if "UNDECIDED" in output:
@@ -804,6 +844,9 @@ class Difference:
         self.cut_cones = set()
         self.resolver = Resolver(old, layout, directions)
         self.layout_names = set(layout.instances)
+        # Copies of a driver that the layout's repair made, which would read a
+        # cut net's inputs and not the net itself
+        self.layout_clones = sorted(name for name in layout.instances if name.startswith("clone"))
 
         # Index the released nets by signature
         self.by_signature = defaultdict(list)
@@ -889,6 +932,11 @@ class Difference:
         for name, count in sorted(groups.items()):
             progress(f"changed endpoint {name}: {count}")
 
+        # The proof's counterexamples reach states that the random patterns
+        # missed, and the cut points are judged on them too
+        self.old_witness = Witnesses(self.old, self.directions, self.functions, self.trees, prover.witnesses)
+        self.new_witness = Witnesses(self.new, self.directions, self.functions, self.trees, prover.witnesses)
+        progress(f"{len(self.old_witness.witnesses)} counterexamples of the endpoint proof join the patterns of the cut points")
         cuts, changed = self.cut_points(changed, None)
         targets = [after for _, _, _, after in changed + unknown] + [spec[1] for _, spec, _, _ in cuts if spec[0] == "net"]
         new_flops = [name for key, name in sorted(self.new_registers.items()) if key not in self.old_registers]
@@ -982,9 +1030,9 @@ class Difference:
                 return None
         return cone, endpoints
 
-    def forced(self, cut, value, cone, nets):
+    def forced(self, cut, value, cone, nets, cones=None):
         """Released signatures of nets with the cut net held at a value."""
-        cones = self.old_signature
+        cones = cones or self.old_signature
         memo = {cut: value}
         for net in nets:
             stack = [net]
@@ -1059,34 +1107,50 @@ class Difference:
                 return sum(1 for _, _, endpoint in outs[net][1] if endpoint not in changed_nets)
 
             ranked = sorted(outs, key=lambda net: (unchanged(net), -cover[net], net))
-            ranked = [net for net in ranked if self.layout_loads(net) is not None][:CUT_TRIES]
+            ranked = [net for net in ranked if self.layout_loads(net) is not None]
             options = []
+            tried = 0
+            width = len(self.old_witness.witnesses)
             for cut in ranked:
+                if tried == CUT_TRIES:
+                    break
                 cone, endpoints = outs[cut]
                 # Values that the cut must take under each pattern for every
-                # endpoint behind it to give the changed synthesis's value
+                # endpoint behind it to give the changed synthesis's value, on
+                # the random patterns and on the counterexamples
                 nets = [net for _, _, net in endpoints]
-                low = self.forced(cut, 0, cone, nets)
-                high = self.forced(cut, MASK, cone, nets)
-                allow_low = allow_high = MASK
-                for instance, pin, net in endpoints:
-                    after = after_of.get((instance, pin)) if instance is not None else net
-                    if after is None:
-                        continue  # a released register that the change no longer has
-                    target = self.new_signature.of(after)
-                    allow_low &= ~(low[net] ^ target)
-                    allow_high &= ~(high[net] ^ target)
-                if (allow_low | allow_high) & MASK != MASK:
+                allowed = []
+                for cones, new_cones, mask in ((self.old_signature, self.new_signature, MASK),
+                                               (self.old_witness, self.new_witness, self.old_witness.mask)):
+                    low = self.forced(cut, 0, cone, nets, cones)
+                    high = self.forced(cut, MASK, cone, nets, cones)
+                    allow_low = allow_high = mask
+                    for instance, pin, net in endpoints:
+                        after = after_of.get((instance, pin)) if instance is not None else net
+                        if after is None:
+                            continue  # a released register that the change no longer has
+                        target = new_cones.of(after)
+                        allow_low &= ~(low[net] ^ target)
+                        allow_high &= ~(high[net] ^ target)
+                    allowed.append((allow_low & mask, allow_high & mask))
+                if any((low | high) != mask for (low, high), mask in zip(allowed, (MASK, self.old_witness.mask))):
                     continue
-                ones = allow_high & ~allow_low & MASK
-                zeros = allow_low & ~allow_high & MASK
+                tried += 1
+                # Both kinds of pattern side by side: the counterexamples above
+                # the random patterns
+                (allow_low, allow_high), (witness_low, witness_high) = allowed
+                allow_low |= witness_low << PATTERNS
+                allow_high |= witness_high << PATTERNS
+                wide = (1 << (PATTERNS + width)) - 1
+                ones = allow_high & ~allow_low & wide
+                zeros = allow_low & ~allow_high & wide
                 # A net of the changed synthesis with those values, built from the
                 # fewest new cells
                 fixed = [item for item in remaining if item[2] in cone or item[2] == cut]
                 pool = self.new_fan_in([after for _, _, _, after in fixed], CUT_POOL)
                 choices = []
                 for net in sorted(pool):
-                    value = self.new_signature.of(net)
+                    value = self.new_signature.of(net) | self.new_witness.of(net) << PATTERNS
                     if value & zeros or ones & ~value:
                         continue
                     added, _, _ = self.walk([net], [])
@@ -1095,17 +1159,21 @@ class Difference:
                 # Several nets can agree with the cut's values on every pattern
                 # and still differ, so the cheapest few go to the proof
                 for cost, net in sorted(choices)[:CUT_CHOICES]:
-                    options.append((len(fixed), cost, cut, ("net", net), cone, fixed, endpoints))
+                    options.append((len(fixed), cost, cut, ("net", net), cone, fixed, endpoints, 0))
                 # Or one new gate: the cut net and a released signal, which holds
                 # the condition that the change adds to it
-                for operation, signal in self.gate_choices(cut, cone, ones, zeros):
-                    options.append((len(fixed), 1 + operation.endswith("n"), cut, (operation, signal), cone, fixed, endpoints))
+                units = {instance.split(".")[0] for instance, _, _ in endpoints if instance is not None and "." in instance}
+                for rank, (operation, signal) in enumerate(self.gate_choices(cut, cone, ones, zeros, units, wide)):
+                    options.append((len(fixed), 1 + operation.endswith("n"), cut, (operation, signal), cone, fixed, endpoints,
+                                    rank))
             # Simulation only proposes: the first option that the proof confirms is taken
             progress(f"cut points: {len(options)} options that simulation allows")
             accepted = None
-            options.sort(key=lambda item: (item[3][0] == "net", -item[0]))
+            # The best choice of every cut goes to the proof before the second
+            # choice of any; the sort keeps the cuts' own order within a rank
+            options.sort(key=lambda item: (item[3][0] == "net", -item[0], item[7]))
             for option in options[:CUT_PROOFS]:
-                count, cost, cut, net, cone, fixed, endpoints = option
+                count, cost, cut, net, cone, fixed, endpoints, _ = option
                 verdict = self.prove_cut(cut, net, endpoints, after_of)
                 progress(f"cut point {cut} to {' '.join(net)}: {verdict}")
                 if verdict == "equal":
@@ -1113,7 +1181,7 @@ class Difference:
                     break
             if accepted is None:
                 break
-            count, cost, cut, net, cone, fixed, endpoints = accepted
+            count, cost, cut, net, cone, fixed, endpoints, _ = accepted
             progress(f"cut point {cut}: its loads move to {' '.join(net)} ({cost} new cells), which settles {count} changed endpoints")
             cuts.append((cut, net, count, cost))
             taken |= cone | {cut}
@@ -1123,32 +1191,60 @@ class Difference:
         self.matches = {}
         return cuts, remaining + ports
 
-    def gate_choices(self, cut, cone, ones, zeros):
+    def gate_choices(self, cut, cone, ones, zeros, units, wide):
         """Released signals that, through one gate with the cut net, give the cut's values.
 
         An AND takes the cut net and a signal or its inverse, an OR likewise.
         Of the signals that fit every pattern, those that change the cut net on
         the fewest patterns come first, since the change is the smallest one
-        that the patterns demand."""
-        value = self.old_signature.of(cut)
-        found = []
+        that the patterns demand. Among equals, the gates whose signal decides
+        their output on the fewest patterns come first: a change that the
+        patterns hardly show adds a condition that they hardly reach.
+
+        The signals are the released nets of a strong signature, one for each
+        signature, and the data nets of the registers of the units behind the
+        cut, whatever their signature. A change often adds a condition that the
+        unit already stores, such as an error flag, and a rare flag has a weak
+        or even constant signature, since the patterns seldom or never set it."""
+        def wide_value(net):
+            return self.old_signature.of(net) | self.old_witness.of(net) << PATTERNS
+
+        value = wide_value(cut)
+        signals = []
         for signal_value, nets in self.by_signature.items():
             if signal_value in (0, MASK) or not strong(signal_value):
                 continue
+            net = next((net for net in nets if net != cut and net not in cone and self.resolver.reference(net) is not None), None)
+            if net is not None:
+                signals.append((wide_value(net), net))
+        for net in self.stored_conditions(units):
+            if net != cut and net not in cone and self.resolver.reference(net) is not None:
+                signals.append((wide_value(net), net))
+        found = {}
+        for signal_value, net in signals:
             for inverted in (False, True):
-                signal = signal_value ^ MASK if inverted else signal_value
+                signal = signal_value ^ wide if inverted else signal_value
                 if not ones & ~value and not ones & ~signal and not signal & zeros & value:
-                    operation, changes = "and", value & ~signal
+                    # The AND decides its output where the signal is 0
+                    operation, changes, decides = "and", value & ~signal, ~signal & wide
                 elif not zeros & value and not signal & zeros and not ones & ~value & ~signal:
-                    operation, changes = "or", ~value & signal & MASK
+                    # The OR decides its output where the signal is 1
+                    operation, changes, decides = "or", ~value & signal & wide, signal
                 else:
                     continue
-                for net in nets:
-                    if net != cut and net not in cone and self.resolver.reference(net) is not None:
-                        found.append((bin(changes).count("1"), operation + ("n" if inverted else ""), net))
-                        break
-        found.sort()
-        return [(operation, net) for _, operation, net in found[:CUT_CHOICES]]
+                key = (operation + ("n" if inverted else ""), net)
+                found[key] = (bin(changes).count("1"), bin(decides).count("1"), key[0], net)
+        ranked = sorted(found.values())
+        return [(operation, net) for _, _, operation, net in ranked[:CUT_CHOICES]]
+
+    def stored_conditions(self, units):
+        """Data nets of the released registers of the given units."""
+        if not hasattr(self, "_stored"):
+            self._stored = defaultdict(list)
+            for name, instance in self.old.instances.items():
+                if REGISTER.match(instance.cell) and "." in name and "D" in instance.pins:
+                    self._stored[name.split(".")[0]].append(instance.pins["D"])
+        return sorted({net for unit in units for net in self._stored.get(unit, [])})
 
     def prove_cut(self, cut, net, endpoints, after_of):
         """Proof that moving the loads of a cut net to a new signal makes every endpoint behind it right."""
@@ -1273,7 +1369,14 @@ class Difference:
             synthesized.extend(self.old.loads.get(target, []))
         for instance_name, pin in synthesized:
             instance = self.layout.instances.get(instance_name)
-            if instance is None or pin not in instance.pins:
+            if instance is None and not self.layout_clones:
+                # A cell that the layout's restructuring replaced: the cells
+                # that took its function read the net or lie behind its
+                # buffers, since the layout has no copy of any driver
+                continue
+            if instance is None:
+                return None
+            if pin not in instance.pins:
                 return None
             if (instance_name, pin) not in behind:
                 loads.add((instance_name, pin))
