@@ -907,6 +907,8 @@ class Difference:
     def run(self, limit, seconds):
         self.proof_seconds = seconds
         prover = Prover(self.old, self.new, self.directions, self.functions, self.trees, seconds, self.proof_folder)
+        self.layout_prover = Prover(self.old, self.layout, self.directions, self.functions, self.trees, seconds,
+                                    Path(self.proof_folder) / "layout")
 
         # Split the endpoints by simulation, then prove every one that it calls unchanged
         # A signature that differs shows a change; an equal one may hide a rare difference.
@@ -956,12 +958,17 @@ class Difference:
                 break
             rounds += 1
             answers = prover.run([(self.matches[net][0], net) for net in pending])
+            # The patch reads the layout's net, which must carry the same signal
+            same = self.layout_equal([self.matches[net][0] for net, answer in zip(pending, answers) if answer == "equal"])
+            kept = 0
             for net, answer in zip(pending, answers):
-                if answer == "equal":
+                if answer == "equal" and same[self.matches[net][0]]:
                     proved.add(net)
+                    kept += 1
                 else:
                     self.matches[net] = None
-            progress(f"reuse proof, round {rounds}: {answers.count('equal')} of {len(pending)} released signals equal")
+            progress(f"reuse proof, round {rounds}: {answers.count('equal')} of {len(pending)} released signals equal, "
+                     f"{kept} of them also in the layout")
         if len(added) > limit:
             raise NetlistError(f"{len(added)} cells to add, over the limit of {limit}")
         self.changed = changed
@@ -970,6 +977,35 @@ class Difference:
         self.added = added
         self.created = created
         return self.patch()
+
+    def layout_equal(self, nets):
+        """Whether the layout's net for each released net is proved to carry the same signal.
+
+        The resolver pairs a released net with the layout's net of the same
+        driver, by name and function. The layout's restructuring can keep a
+        cell's name and function while its inputs change meaning, so each
+        pairing that a patch uses is proved."""
+        if not hasattr(self, "layout_verdicts"):
+            self.layout_verdicts = {}
+        pending = []
+        for net in dict.fromkeys(nets):
+            if net in self.layout_verdicts:
+                continue
+            found = self.resolver.reference(net)
+            if found is None:
+                self.layout_verdicts[net] = False
+            elif found[0] != "pin":
+                self.layout_verdicts[net] = True  # a port or a tie is the same in both
+            else:
+                pending.append((net, self.layout.instances[found[1]].pins[found[2]]))
+        if pending:
+            answers = self.layout_prover.run(pending)
+            for (net, _), answer in zip(pending, answers):
+                self.layout_verdicts[net] = answer == "equal"
+            differ = [net for (net, _), answer in zip(pending, answers) if answer != "equal"]
+            progress(f"layout proof: {len(pending) - len(differ)} of {len(pending)} released signals the same in the layout"
+                     + (f"; not {', '.join(differ[:5])}" + (" and more" if len(differ) > 5 else "") if differ else ""))
+        return {net: self.layout_verdicts[net] for net in nets}
 
     # Cut points
     # A change often reaches many endpoints through one signal, such as a write
@@ -1174,6 +1210,12 @@ class Difference:
             options.sort(key=lambda item: (item[3][0] == "net", -item[0], item[7]))
             for option in options[:CUT_PROOFS]:
                 count, cost, cut, net, cone, fixed, endpoints, _ = option
+                # The patch moves the loads of the cut's layout net and gates it
+                # with the signal's layout net, so both must be the released ones
+                same = self.layout_equal([cut] + ([net[1]] if net[0] != "net" else []))
+                if not all(same.values()):
+                    progress(f"cut point {cut} to {' '.join(net)}: the layout's signal differs")
+                    continue
                 verdict = self.prove_cut(cut, net, endpoints, after_of)
                 progress(f"cut point {cut} to {' '.join(net)}: {verdict}")
                 if verdict == "equal":
