@@ -151,21 +151,29 @@ eco-scan-shift: $(ECO_FLOW)/6_final.v
 
 # Equivalence of the ECO netlist with the changed RTL
 # The project's own equivalence steps run on the changed RTL, its synthesis and
-# the ECO's final netlist.
-ECO_EQUIV_VARS = $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO_FLOW)/6_final.v EQUIV_DIR=$(abspath $(ECO))/equivalence
+# the ECO's final netlist. That step pairs the registers one to one, and the
+# released registers that the change no longer has stay in the layout without
+# a partner, so it reads a copy without them, their outputs tied low; the
+# sign-off equiv check reads the ECO netlist itself.
+ECO_PAIRED := $(ECO)/paired/6_final.v
+ECO_EQUIV_VARS = $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO_PAIRED) EQUIV_DIR=$(abspath $(ECO))/equivalence
 
-eco-equivalence: $(ECO_FLOW)/6_final.v eco-synth
+$(ECO_PAIRED): $(ECO_FLOW)/6_final.v $(ECO_PATCH) flow/eco_left_registers.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/eco_left_registers.py --patch $(ECO_PATCH) --netlist $(ECO_FLOW)/6_final.v --out $@
+
+eco-equivalence: $(ECO_PAIRED) eco-synth
 	$(MAKE) --no-print-directory $(ECO_EQUIV_VARS) equivalence
 
 # An added register with its data pin left open, and with it tied to its own
 # output, which the proof must refuse
 ECO_BAD := open: own:--own-output
 
-eco-equivalence-bad: $(ECO_FLOW)/6_final.v eco-synth
+eco-equivalence-bad: $(ECO_PAIRED) eco-synth
 	@mkdir -p $(ECO)/bad
 	@for case in $(ECO_BAD); do \
 	  name=$${case%%:*}; option=$${case#*:}; \
-	  $(PYTHON) flow/eco_open_pin.py --patch $(ECO_PATCH) --netlist $(ECO_FLOW)/6_final.v $$option \
+	  $(PYTHON) flow/eco_open_pin.py --patch $(ECO_PATCH) --netlist $(ECO_PAIRED) $$option \
 	    --out $(ECO)/bad/$$name.v || exit 1; \
 	  if $(MAKE) --no-print-directory $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO)/bad/$$name.v \
 	      EQUIV_DIR=$(abspath $(ECO))/equivalence-bad-$$name equivalence-layout > $(ECO)/bad/$$name.out 2>&1; then \
