@@ -14,7 +14,8 @@ RELEASE_SEED ?=
 # Most cells that a patch may add before the difference counts as restructured
 # On the RTL of main the patch built endpoint by endpoint needs 2,740 cells,
 # and with a limit of 3,000 its incremental route left 1,712 congested gcells
-# and 15,295 router violations (run E2), so the limit stays at an ECO's size.
+# and 15,295 router violations (run E2), so the limit stays at an ECO's size;
+# with a proved cut point in each bank the patch has 135 cells (run E3).
 ECO_CELL_LIMIT ?= 400
 
 RELEASE := $(BUILD)/release
@@ -31,7 +32,7 @@ ECO_SYNTH := $(ECO)/synth
 ECO_FLOW := $(ECO)/flow
 ECO_PATCH := $(ECO)/eco.patch
 
-.PHONY: eco-base eco-rtl eco-guide eco-synth eco-diff eco-layout eco-final eco-all eco-scan-shift \
+.PHONY: eco-base eco-rtl eco-guide eco-synth eco-diff eco-layout eco-final eco-all eco-scan-shift eco-picture \
   eco-equivalence eco-equivalence-bad eco-frozen
 
 # Release tree
@@ -184,3 +185,11 @@ eco-equivalence-bad: $(ECO_PAIRED) eco-synth
 # Frozen check of the ECO layout against the release
 eco-frozen: $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.gds
 	signoff run -j $(THREADS) signoff/$(DESIGN).toml --only frozen --out $(BUILD)/signoff/frozen
+
+# Picture of the ECO layout: released cells in grey, the patch's cells and the
+# repair's buffers marked, each as a marker larger than the cell
+ECO_PICTURE_TITLE ?=
+eco-picture: $(ECO_FLOW)/6_final.def
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/eco_picture.py --release $(RELEASE_FLOW)/6_final.def --eco $(ECO_FLOW)/6_final.def \
+	  --patch $(ECO_PATCH) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --title "$(ECO_PICTURE_TITLE)" \
+	  --out $(ECO_FLOW)/6_final_eco.png
