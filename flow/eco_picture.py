@@ -81,6 +81,8 @@ def main():
             markers.append((PATCH[0] if name in patch else REPAIR[0], box.center()))
         else:
             top.shapes(layers[RELEASED[0]]).insert(box)
+    # Standard cells that the release placed, macros aside
+    released_cells = sum(1 for name, item in components.items() if name not in added and item[0] != args.macro)
     # Markers last, so that they lie over the released cells
     for number, centre in markers:
         half = MARKER_UM / 2
@@ -91,7 +93,7 @@ def main():
     for index, (number, caption, _) in enumerate((RELEASED, PATCH, REPAIR)):
         bottom = die[3] - (index + 1) * 14.0
         top.shapes(layers[number]).insert(db.DBox(left, bottom, left + 5.0, bottom + 5.0))
-        count = {RELEASED[0]: len(components) - len(added), PATCH[0]: len(patch), REPAIR[0]: len(added) - len(patch)}[number]
+        count = {RELEASED[0]: released_cells, PATCH[0]: len(patch), REPAIR[0]: len(added) - len(patch)}[number]
         text = db.DText(f"{caption}\n({count:,})", db.DTrans(left + 7.0, bottom + 2.5))
         text.valign = db.VAlign.VAlignCenter
         top.shapes(layers[TEXT]).insert(text)
