@@ -374,3 +374,25 @@ in this folder.
      - 70,556 final (260 added), rejected: equivalence failed
      - as release 1.1
      - Functional ECO of the region entry parity injection
+   * - E3
+     - 63bf347 changed to the RTL of 191dde3 (commits 92c3e86 to 9b1288c)
+     - functional ECO to GDS; structure, frozen and equiv checks; equivalence steps and scan shift
+     - +13.4 (flow's extraction)
+     - 0.0
+     - +10.0
+     - none
+     - 0 router markers
+     - 70,629 final (333 added to 70,296)
+     - as release 1.1
+     - Functional ECO of the region entry parity injection, with proved cut points
+   * - S9
+     - ea7215d (RTL of 191dde3, layout of E3 on 63bf347)
+     - whole sign-off from a clean clone, figures recorded
+     - +18.7
+     - 0.0
+     - +9.5
+     - none
+     - none beyond a stock block's
+     - 70,629 final
+     - as release 1.1
+     - Functional ECO of the region entry parity injection, with proved cut points
