@@ -26,8 +26,10 @@ signal layers.
 ## Targets and results
 
 The design is **signed off** and released as release 1.1 (commit 63bf347).
-The RTL on main is ahead of it and has no layout or sign-off figures (see
-Releases).
+The RTL on main is ahead of it: its functional ECO on release 1.1's routed
+database (run E3) passed the whole sign-off run S9 (`SIGNOFF PASS
+guwahati_sf: 29 passed`, figures recorded), but the release run of release
+1.2 is not made (see Releases and Functional ECO).
 Its release run S8, `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout with an empty build folder and the specification's lock beside it,
 ended with `SIGNOFF PASS guwahati_sf: 29 passed`, with the release bars
@@ -93,10 +95,16 @@ Take release 1.1 for integration. Its views are built by `make handoff`
 from a clean checkout of its commit, and its layout is that of run S6.
 
 Release 1.2, the region entry parity injection made by a functional ECO on
-the routed database of release 1.1, is not made. Its ECO run E2
+the routed database of release 1.1, is not made. Its ECO run E3
+([runs/e3-functional-eco-release-1.2.rst](runs/e3-functional-eco-release-1.2.rst))
+gives a patch of 135 cells (333 with the repair) that moves no released cell
+and is proved equal to the changed RTL, and its record run S9 from a clean
+clone ended `SIGNOFF PASS guwahati_sf: 29 passed` with setup +18.7 ps, hold
++9.5 ps and IR 1.70% (runs/signoff.csv holds its figures). Its release run
+(`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) has not been
+made. Run E2
 ([runs/e2-functional-eco-release-1.2.rst](runs/e2-functional-eco-release-1.2.rst))
-found no patch that was both small enough to route and proved equal to the
-changed RTL, so no record or release run of 1.2 exists.
+is the earlier attempt that found no routable patch.
 
 ## Functional ECO
 
@@ -122,10 +130,17 @@ checkout with its full history:
    proved unchanged, and each released signal that a new cone reuses is
    proved equal before the patch may take it. Where many changed endpoints
    lie behind one released net, such as the write enable of a bank, it looks
-   for a cut point: a net whose loads, all moved to one signal of the changed
-   synthesis, make every endpoint behind it right on all patterns. The patch
-   then moves those loads and leaves the logic behind them as it is. It stops
-   when a patch would add more than `ECO_CELL_LIMIT` cells (400).
+   for a cut point: a net whose loads, moved to one signal of the changed
+   synthesis or to one new AND or OR gate of the net and a released signal,
+   make every endpoint behind it right. The random patterns and the
+   counterexamples of the endpoint proof propose the cut and its gate, whose
+   signal may be a flag that a register of the same unit stores, and a proof
+   must confirm them before the patch may take them. The patch then moves
+   those loads and leaves the logic behind them as it is. Each layout net
+   that the patch reads, moves or gates is proved to carry the released
+   synthesis's signal, since the layout's restructuring can keep a cell's
+   name and function while its inputs change meaning. It stops when a patch
+   would add more than `ECO_CELL_LIMIT` cells (400).
 4. `make eco-layout` adds the cells beside what they connect to, with every
    released cell locked, hangs new flops on the nearest clock leaf and
    scan_en net, splices them into a scan chain, repairs only the touched
@@ -136,19 +151,27 @@ checkout with its full history:
    and GDS in `build/eco/flow` with the flow's own final stage, and checks
    for the withdrawn macro.
 
-State on the RTL of main (run E2): the difference finds 525 changed
+State on the RTL of main (run E3): the difference finds 525 changed
 endpoints, 480 of them the way registers of the four banks behind the write
-enable that a region entry error now holds low. No proved cut point settles
-them, and built endpoint by endpoint the patch needs 2,740 cells, so
-`make eco-diff` stops at the limit, and so do `make eco-all` and `make
-signoff`, which takes the ECO layout as the final one. With a limit of 3,000
-the patch did not route (1,712 congested gcells). A first cut point chosen by
-simulation alone routed clean and passed the frozen check, but the
-equivalence check found 741 registers different, which is why cut points are
-now proved before use.
+enable that a region entry error now holds low. One proved cut point in each
+bank, the write enable gated by that bank's stored region entry error flag,
+settles 121 endpoints each with one or two new cells, and the patch has 135
+cells and 47 reconnected pins. The ECO layout routes with no congested gcell
+or router marker, passes the frozen check (333 cells added, none removed,
+resized or moved, 519 nets routed again) and the equivalence checks, and
+`make signoff` of this checkout passed (run S9). Run E2 records the attempts
+before: built endpoint by endpoint the patch needed 2,740 cells and did not
+route, and a cut point chosen by simulation alone failed equivalence.
+[doc/figures/layout_e3_eco.png](doc/figures/layout_e3_eco.png), drawn by
+`make eco-picture` from run E3's layout, marks the patch's cells and the
+repair's buffers.
 
 `make eco-equivalence` proves the ECO netlist equal to the changed RTL with
-the project's two equivalence steps, `make eco-equivalence-bad` shows that
+the project's two equivalence steps; the second pairs registers one to one,
+so it reads a copy of the ECO netlist without the released registers that
+the change drops (which stay in the layout, their outputs tied low in the
+copy), while the sign-off equiv check reads the ECO netlist itself. `make
+eco-equivalence-bad` shows that
 the proof refuses an added flop with an open or miswired data pin, `make
 eco-scan-shift` shifts through every chain of the ECO netlist, and `make
 eco-frozen` runs the frozen check of the sign-off command against the
@@ -176,13 +199,12 @@ Closed:
   chain of the final netlist, the four-state reset check, the macro IR
   figures, the latency histogram and the pin order.
 
-Open: the layout of main's RTL. Release 1.1 (commit 63bf347) is signed off
-and signoff/pending is empty for it since run S6, whose mutation check caught
-27 of 30 and 18 of 20 with the parity step in every bank, and whose clock
-report found the macros 51.1 to 57.4 ps ahead at the fast corner. The RTL on
-main adds CONTROL[6] and three fixes; its functional ECO on the release's
-routed database is not closed (run E2, see Functional ECO), so `make signoff`
-on main stops before sign-off, and release 1.2 is not made.
+Open: the release run of release 1.2. Release 1.1 (commit 63bf347) is
+signed off and signoff/pending is empty for it since run S6. The RTL on main
+adds CONTROL[6] and three fixes; its functional ECO on the release's routed
+database is made (run E3) and its whole sign-off run S9 passed with the
+figures recorded, but the `--release` run, the release record and the
+hand-off views of 1.2 are not made, so release 1.2 is not made.
 
 Known weaknesses, listed in [tb/README.rst](tb/README.rst) and the run
 records:
@@ -197,14 +219,21 @@ records:
   "Review of the region entry parity injection" of "Design review") and
   the parity run's region entry parity step, which passes on it, and every
   bench run passes on it from zero and random start values on seeds 1 to 8
-  (run F7). That RTL has no layout: its functional ECO on the routed
-  database of release 1.1 found no routable patch proved equal to it (run
-  E2), and the sign-off configuration takes the ECO layout, so `make
-  signoff` of this checkout stops at the ECO's difference.
+  (run F7). Its ECO layout passed sign-off (runs E3 and S9); until release
+  1.2 is made, the ports of the released block cannot inject it.
 - The difference finder's simulation of 10,240 patterns proposed a cut point
-  that was wrong at 741 registers; only its proofs and the equivalence check
-  can be trusted, and the 80 cut point options that it tries per round did
-  not include a proved one on main's RTL.
+  that was wrong at 741 registers (run E2); only its proofs and the
+  equivalence checks can be trusted. It finds the banks' cut points only
+  with the endpoint proof's counterexamples and the units' stored flags
+  (run E3), and its difference takes about 33 minutes of a whole run.
+- The layout's restructuring can keep a cell's name and function while its
+  net carries another signal (``_021787_`` in release 1.1's layout, run E3);
+  the difference proves every layout net that a patch reads, but any other
+  script that pairs the synthesized and the routed netlist by name would be
+  misled.
+- The ECO's worst setup path, ``res0_ready`` to ``u_result.out_data[118]``
+  at +18.7 ps, is 2.4 ps under release 1.1's worst, and why it lost slack was
+  not traced (run S9).
 - Known faults of release 1.1, none reachable from its ports without a real
   parity error in a region entry: UE_LOG records the bank of the pass and
   the lowest bad way for a region entry error, where the interface gives
@@ -251,7 +280,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, both netlists, SPEF and SDC, each read back; it needs a whole sign-off run, and `KEEP_FINAL=1` takes the final layout and that run as they stand |
 | `make handoff-bad` | the bad inputs that every read-back and the withdrawn-shape check must refuse |
 | `make doc-tables` | the generated tables of the documents, from the final layout and the sign-off run (`DOC_RUN` names the run) |
-| `make signoff` | the whole level from a clean checkout to GDS by the functional ECO on release 1.1, then the sign-off command and the project's own scripts (one to two hours for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); on main's RTL it stops at the ECO's difference (run E2), and release 1.1 is signed off from a checkout of its own commit |
+| `make signoff` | the whole level from a clean checkout to GDS by the functional ECO on release 1.1, then the sign-off command and the project's own scripts (one to two hours for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); on main's RTL it passed as run S9 (about three and a half hours on 8 cores), and release 1.1 is signed off from a checkout of its own commit |
 | `make picture`, `make routed-picture` | the layout picture by unit from the final DEF, and the routed view from the GDS |
 | `make worst-paths WORST_RUN=build/signoff/full` | the five worst setup and hold paths of a sign-off run, as a table for a run record |
 | `make drc-windows WORST_RUN=build/signoff/full` | the map of the windows that the DRC deck of a sign-off run ran on, and its markers by rule |
