@@ -120,7 +120,7 @@ $(FLOW)/handoff_%.inputs: $(FINAL_DEPS) FORCE
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(FLOW)/handoff_%.inputs $(FLOW)/views.sdc
 	@mkdir -p $(HANDOFF) $(FLOW)/logs
-	VIEW_CORNER=$* SIGNOFF_ROLE=$(role_$*) VIEW_SDC=$(FLOW)/views.sdc VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
+	VIEW_CORNER=$* SIGNOFF_ROLE=$(role_$*) VIEW_DB=$(FINAL_FLOW)/6_final.odb VIEW_SDC=$(FLOW)/views.sdc VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
 	  HANDOFF_DIR=$(HANDOFF) $(call layout_step,flow/views.tcl,$(FLOW)/logs/handoff_$*.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/handoff_$*.log
 	$(if $(filter SS,$*),$(PYTHON) scripts/abstract_supply.py $(HANDOFF)/$(DESIGN).lef --layer M9)

@@ -11,7 +11,10 @@ set libraries [dict get [dict create SS $::env(SLOW_LIBS) FF $::env(FAST_LIBS)] 
 foreach lib $libraries {
     read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/6_final.odb
+
+# Read the final layout that sign-off judged
+# The make rule names it: the functional ECO's layout, not the release rebuild.
+read_db $::env(VIEW_DB)
 
 # Read the parasitics that sign-off timed at this corner
 read_spef $::env(VIEW_SPEF)
