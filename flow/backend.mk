@@ -22,8 +22,8 @@ INPUTS_5_route := $(FLOW)/5_1_global_route.odb flow/route.tcl scripts/check_rout
 INPUTS_5_3_eco := $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef flow/eco.tcl scripts/check_route.py $(LOAD)
 INPUTS_6_final := $(FLOW)/5_3_eco.odb flow/finish.tcl $(LOAD)
 INPUTS_6_gds := $(FLOW)/6_final.def flow/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
-INPUTS_6_picture := $(FLOW)/6_final.def flow/unit_picture.py flow/layout_views.py $(CELL_LEFS) $(MACRO_LEFS)
-INPUTS_6_routed_picture := $(FLOW)/6_final.gds flow/picture.py
+INPUTS_6_picture := $(FINAL_FLOW)/6_final.def flow/unit_picture.py flow/layout_views.py $(CELL_LEFS) $(MACRO_LEFS)
+INPUTS_6_routed_picture := $(FINAL_FLOW)/6_final.gds flow/picture.py
 .SECONDARY: $(FLOW)/handoff_SS.inputs $(FLOW)/handoff_FF.inputs
 
 # Clock trees
@@ -77,15 +77,16 @@ $(FLOW)/6_final.gds: $(FLOW)/6_gds.inputs
 
 # Layout pictures
 # The picture shows macros and cells by unit, the routed view every signal layer.
+# Both draw the final layout that sign-off judges (the functional ECO's).
 PICTURE_TITLE ?=
 picture: $(FLOW)/6_final_units.png
 $(FLOW)/6_final_units.png: $(FLOW)/6_picture.inputs
-	$(PYTHON) flow/unit_picture.py --def $(FLOW)/6_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	$(PYTHON) flow/unit_picture.py --def $(FINAL_FLOW)/6_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	  --title "$(PICTURE_TITLE)" --out $@
 
 routed-picture: $(FLOW)/6_final.png
 $(FLOW)/6_final.png: $(FLOW)/6_routed_picture.inputs
-	$(PYTHON) flow/picture.py --gds $(FLOW)/6_final.gds --out $@
+	$(PYTHON) flow/picture.py --gds $(FINAL_FLOW)/6_final.gds --out $@
 
 # Hand-off views
 # Each corner's timing model comes from a session of its own, on the
