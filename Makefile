@@ -324,6 +324,8 @@ signoff: signoff-full
 # Tables of the documents
 # They are read from the final layout and the sign-off run as they stand, and
 # each names the run given here.
+# The unit count pairs the final layout with the released synthesis, whose
+# names its cells carry, and counts the functional ECO's patch apart.
 DOC_RUN ?= S8, release 1.1, commit 63bf347
 TABLES := doc/tables
 
@@ -337,8 +339,8 @@ doc-tables:
 	  --config signoff/$(DESIGN).toml --run "$(DOC_RUN)" --power $(TABLES)/power.rst --bumps $(TABLES)/supply_bumps.rst \
 	  --drop $(TABLES)/rail_drop.rst
 	$(PYTHON) scripts/timing_table.py --report $(SIGNOFF_OUT)/report.json --run "$(DOC_RUN)" --out $(TABLES)/timing.rst
-	$(PYTHON) scripts/unit_cells.py --synth $(SYNTH)/$(DESIGN).v --final $(FINAL_FLOW)/6_final.v --run "$(DOC_RUN)" \
-	  --out $(TABLES)/unit_cells.rst
+	$(PYTHON) scripts/unit_cells.py --synth $(RELEASE_SYNTH)/$(DESIGN).v --final $(FINAL_FLOW)/6_final.v \
+	  --patch $(ECO_PATCH) --run "$(DOC_RUN)" --out $(TABLES)/unit_cells.rst
 	$(PYTHON) scripts/latency_histogram.py --log "$(SIGNOFF_OUT)/bench/run.test=workload.log" --fold 16 \
 	  --run "$(DOC_RUN)" --rst $(TABLES)/latency_histogram.rst
 
@@ -349,6 +351,13 @@ unit-cells-bad:
 	  --final tests/cases/unit_cells/stray_register.v --run "bad input" --out $(BUILD)/doc/bad_unit_cells.rst; then \
 	  echo "unit-cells-bad: a register outside every unit passed"; exit 1; \
 	else echo "unit-cells-bad: the register outside every unit failed as it must"; fi
+	@if $(PYTHON) scripts/unit_cells.py --synth tests/cases/unit_cells/patched.v --final tests/cases/unit_cells/patched.v \
+	  --patch tests/cases/unit_cells/missing_cell.patch --run "bad input" --out $(BUILD)/doc/bad_unit_cells.rst \
+	  > $(BUILD)/doc/bad_unit_cells.out 2>&1; then \
+	  echo "unit-cells-bad: a patch cell missing from the final netlist passed"; exit 1; \
+	elif ! grep -q "patch cell eco_000002_ is not in the final netlist" $(BUILD)/doc/bad_unit_cells.out; then \
+	  cat $(BUILD)/doc/bad_unit_cells.out; echo "unit-cells-bad: the patch case failed for another reason"; exit 1; \
+	else echo "unit-cells-bad: the patch cell missing from the final netlist failed as it must"; fi
 
 # A power total that its parts miss, a report without one rail's drop and a
 # report without the fast corner's slack, which the table scripts must refuse
