@@ -593,7 +593,10 @@ foreach inst [$block getInsts] {
 
 # Repair the touched paths only where they miss
 # Released wires keep their extraction and new ones are estimated. The margins
-# lie under the release's own worst slacks, so no other end is repaired.
+# lie under the release's own worst slacks after routing, but on the partly
+# estimated wires of the placed patch other ends fall under them too (1,122
+# endpoints in run S9), and the setup repair then buffers released nets on
+# their paths as well.
 lassign [report_touched eco_placed $reports/5_2_eco_placed_touched.tsv $endpoints] worst_setup worst_hold
 if {$worst_setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_buffer_removal -skip_remap -skip_gate_cloning
