@@ -326,7 +326,7 @@ signoff: signoff-full
 # each names the run given here.
 # The unit count pairs the final layout with the released synthesis, whose
 # names its cells carry, and counts the functional ECO's patch apart.
-DOC_RUN ?= S8, release 1.1, commit 63bf347
+DOC_RUN ?= S10, release 1.2, commit 553d768
 TABLES := doc/tables
 
 doc-tables:
