@@ -102,9 +102,13 @@ First review
        invalidated after a best-effort recall, the result is flagged, and the
        error is logged and counted.
      - * test=parity through CONTROL.inject_parity
-       * Region entries cannot be injected from the ports, so their parity
-         lines stay uncovered, with no exclusion, inside the 99.4% line
-         coverage of run S3
+       * test=parity, region entry parity step, through
+         CONTROL.inject_region_parity (CONTROL[6], from release 1.2), which
+         reaches the region summary's parity check from the ports (run F7)
+       * Release 1.1 could not inject region entries from the ports, so their
+         parity lines stayed uncovered, with no exclusion, inside the 99.4%
+         line coverage of run S3; with the step they are covered (99.7% of
+         lines in run S10)
    * - R8
      - A core reset clears the filter while a host still holds a line in E,
        and a late BIRsp retires a new recall that reused its entry.

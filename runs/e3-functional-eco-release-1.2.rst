@@ -353,8 +353,10 @@ Not run
 -------
 
 The release run of release 1.2 (``--release`` from a clean clone of the
-commit that holds S9's figures) is not made, so release 1.2 is not made and
-release 1.1 stays the release for hand-off. The hand-off views of the ECO
+commit that holds S9's figures) was not part of this run, so release 1.2 was
+not made here and release 1.1 stayed the release for hand-off. It was made
+later as run S10; its record, "Release 1.2", also traces the new worst
+setup path. The hand-off views of the ECO
 layout were not built or read back, and the document tables still name run
 S8. The cause of the new worst setup path was not traced. Synthesis of the
 changed RTL with its write enable kept as a named net was not tried, since

@@ -396,3 +396,14 @@ in this folder.
      - 70,629 final
      - as release 1.1
      - Functional ECO of the region entry parity injection, with proved cut points
+   * - S10
+     - 553d768 (RTL of 191dde3, layout of E3 on 63bf347)
+     - GDS and whole sign-off with the release bars, release 1.2
+     - +18.7
+     - 0.0
+     - +9.5
+     - none
+     - none beyond a stock block's
+     - 70,629 final
+     - as release 1.1
+     - Release 1.2

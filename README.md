@@ -10,58 +10,60 @@ fakeram_256x64 macros, and a region summary mirrored in two more macros
 tracks whole 4 KB regions that one host has streamed. The block is one flat
 ASAP7 level, `guwahati_sf`, at 900 MHz with ten macros.
 
-![Final layout of run S6 (commit 27493cd), cells by unit](doc/figures/layout_s6_units.png)
+![Final layout of release 1.2, run S10 (commit 553d768), cells by unit](doc/figures/layout_s10_units.png)
 
-The picture is the final layout of run S6 at commit 27493cd, which the
-release run S8 repeated byte for byte, drawn from its DEF by `make picture`: the ten macros in two rows against the north and
-south edges with their instance names, and every standard cell in the colour
-of its unit, with the clock tree and the repair buffers apart. The bank logic
-fills the channels between each pair of macros, the port registers sit at the
-west edge and the result queues at the east edge, and the recall queue
-stretches along the spine between the intake and the four banks.
-[doc/figures/layout_s6_routed.png](doc/figures/layout_s6_routed.png), drawn
-by `make routed-picture` from the GDS of the same run, shows the routed
-signal layers.
+The picture is the final layout of release 1.2 from its release run S10 at
+commit 553d768, drawn from its DEF by the script of `make picture`: the ten
+macros in two rows against the north and south edges with their instance
+names, and every standard cell in the colour of its unit, with the clock tree
+and the repair buffers apart. It is release 1.1's layout (run S6) with the
+333 cells of the functional ECO, which
+[doc/figures/layout_e3_eco.png](doc/figures/layout_e3_eco.png) marks. The
+bank logic fills the channels between each pair of macros, the port registers
+sit at the west edge and the result queues at the east edge, and the recall
+queue stretches along the spine between the intake and the four banks.
+[doc/figures/layout_s10_routed.png](doc/figures/layout_s10_routed.png), drawn
+from the GDS of the same run by the script of `make routed-picture`, shows
+the routed signal layers.
 
 ## Targets and results
 
-The design is **signed off** and released as release 1.1 (commit 63bf347).
-The RTL on main is ahead of it: its functional ECO on release 1.1's routed
-database (run E3) passed the whole sign-off run S9 (`SIGNOFF PASS
-guwahati_sf: 29 passed`, figures recorded), but the release run of release
-1.2 is not made (see Releases and Functional ECO).
-Its release run S8, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout with an empty build folder and the specification's lock beside it,
-ended with `SIGNOFF PASS guwahati_sf: 29 passed`, with the release bars
-(nothing open, the main figures within 2% of runs/signoff.csv), and every
-project script passed on its final design. The checks that the command
-marks not applicable (frozen, antenna, rebuilt, levels, faults) have nothing
-to judge in this block. signoff/pending is empty. Every figure below is from
-run S8 unless another run is named, and each equals that of run S6, since
-the flow repeated exactly.
+The design is **signed off** and released as release 1.2 (commit 553d768):
+the region entry parity injection, made by a functional ECO on the routed
+database of release 1.1 without moving a released cell. Its release run S10,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
+build folder, an empty home folder and the specification's lock beside it,
+ended with `SIGNOFF PASS guwahati_sf: 30 passed`, with the release bars
+(nothing open, the main figures within 2% of runs/signoff.csv, which the
+record run S9 wrote), and every project script passed on its final design.
+The checks that the command marks not applicable (antenna, rebuilt, levels,
+faults) have nothing to judge in this block. signoff/pending is empty. Every
+figure below is from run S10 unless another run is named.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | +21.1 ps (extracted, sign-off; macro paths are estimates on a typical view) | S8, 63bf347 |
-| Port register skew | within 30 ps of the mean | 9.0 ps | S8, 63bf347 |
-| Hold at FF | at least 0 | +9.5 ps (extracted, sign-off) | S8, 63bf347 |
-| Uncontended latency | at most 7 cycles | 7 cycles, largest of 2,424 uncontended requests out of 24,056 in the sustained run | S8, 63bf347 |
-| Sustained workload | at least 1.6 lookups a cycle | 1.709; 1.684 to 1.715 over seeds 1 to 8 (run W1) | S8, 63bf347 |
-| SLVT share | at most 32% of instances | 15.5% | S8, 63bf347 |
-| Static IR drop, 3 mW a macro | at most 2% per rail | 1.70% on VSS and 1.45% on VDD, both worst at macro pins (u_region.u_mirror0 on VSS) | S8, 63bf347 |
-| Starting utilization | 52% | 51.9% (60% after routing and fill) | S8, 63bf347 |
-| Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 63,152 standard cells after detailed placement; the final layout adds the clock tree and hold buffers (70,296) | S8, 63bf347 |
-| Outline | frozen: core 191.376 by 153.36 um, die 195.696 by 157.68 um | as frozen, die 30,857 um2 | S8, 63bf347 |
-| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing, after the repairs or after the ECO, no router marker | S8, 63bf347 |
-| DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S8, 63bf347 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | S8, 63bf347 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | S8, 63bf347 |
-| Macro clock lead at FF | 37 to 60 ps ahead of the register mean (plan) | 51.1 to 57.4 ps, and at least 83.8 ps at SS | S8, 63bf347 |
-| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF, GDS and every hand-off view | S8, 63bf347 |
+| Core clock at SS with OCV | 1.111 ns, setup slack at least 0 | +18.7 ps (extracted, sign-off; macro paths are estimates on a typical view); release 1.1 had +21.1 ps | S10, 553d768 |
+| Port register skew | within 30 ps of the mean | 9.0 ps | S10, 553d768 |
+| Hold at FF | at least 0 | +9.5 ps (extracted, sign-off) | S10, 553d768 |
+| Uncontended latency | at most 7 cycles | 7 cycles, largest of 2,424 uncontended requests out of 24,056 in the sustained run | S10, 553d768 |
+| Sustained workload | at least 1.6 lookups a cycle | 1.709; 1.684 to 1.715 over seeds 1 to 8 on the RTL of efa0933 (run W1) | S10, 553d768 |
+| SLVT share | at most 32% of instances | 15.5% after detailed placement of release 1.1 (run S8); 19.0% of the final layout's standard cells (18.9% in release 1.1's) | S10, 553d768 |
+| Static IR drop, 3 mW a macro | at most 2% per rail | 1.70% on VSS and 1.45% on VDD, both worst at macro pins (u_region.u_mirror0 on VSS) | S10, 553d768 |
+| Starting utilization | 52% | 51.9% (60% after routing and fill), as release 1.1 | S8, 63bf347 |
+| Placed instances | about 50,000, corrected to about 62,000 (within 10%) at the recall queue depth of 14 | 63,152 standard cells after detailed placement of release 1.1; its final layout adds the clock tree and hold buffers (70,296), and the ECO 333 cells (70,629) | S8 and S10 |
+| Outline | frozen: core 191.376 by 153.36 um, die 195.696 by 157.68 um | as frozen, die 30,857 um2; the frozen check holds placement, pins, pin order, outline and ports to release 1.1's | S10, 553d768 |
+| Routing | M1 to M7, M8 and M9 power | no congested gcell after global routing, after the repairs or after either ECO, no router marker | S10, 553d768 |
+| DRC and LVS | no error class beyond a stock block's | pass (the deck ran on 64 of the die's 320 windows; LVS traced metal to pins, as the kit has no deck) | S10, 553d768 |
+| Coverage | 90% of lines and branches | 99.7% and 98.8% (1,266 of 1,270 lines, 498 of 504 branches), no exclusion; the region entry parity lines are covered | S10, 553d768 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | S10, 553d768 |
+| Macro clock lead at FF | 37 to 60 ps ahead of the register mean (plan) | 51.1 to 57.4 ps, and at least 83.8 ps at SS | S10, 553d768 |
+| Withdrawn macro fakeram_256x128 | none anywhere | none in the netlist, DEF, GDS and every hand-off view | S10, 553d768 |
 
 Runs are described in [runs/runs.rst](runs/runs.rst) with a record of each.
-The release run S8 is in [runs/release-1.1.rst](runs/release-1.1.rst), with
-its five worst setup and hold paths and what its checks left out. The
+The release run S10 is in [runs/release-1.2.rst](runs/release-1.2.rst), with
+its five worst setup and hold paths and what its checks left out, and the
+functional ECO in
+[runs/e3-functional-eco-release-1.2.rst](runs/e3-functional-eco-release-1.2.rst). The
 power grid and clock changes that the design rests on are in
 [runs/r6-power-grid-clock-lead.rst](runs/r6-power-grid-clock-lead.rst).
 
@@ -73,36 +75,43 @@ settings, and the floorplan check fails on any other outline. They come from
 the 8,210 um2 of cells synthesized at commit efa0933 and the 7,022 um2 of
 the ten macros at the starting utilization of 52%, at an aspect of 1.25, as
 the plan derives. The RTL is frozen at efa0933 with the recall queue at 14
-entries. Since then it changed twice, each for a failing test: the
-assertions wait for the first core reset (run F4), and the recall queue keeps
-the order of a park chain when a request leaves its entry for a parity or
-victim recall (run F5, commit 9695a4c).
+entries. Since then it changed twice for release 1.1, each for a failing
+test: the assertions wait for the first core reset (run F4), and the recall
+queue keeps the order of a park chain when a request leaves its entry for a
+parity or victim recall (run F5, commit 9695a4c). For release 1.2 it adds
+CONTROL[6] inject_region_parity, since review case R7 found the region
+summary's parity check reached by no test (commit 91ae2a8), and three fixes
+that review findings G1, G5 and G12 named against the interface (commits
+962aff7, 5c04766 and 5f04222); the parity run's region entry step failed on
+the released RTL and passes on it (testbench notes and run F7).
 
-The layout changed twice since release 1.0, each for a failing check. The
-power grid adds a strap pair at each macro channel edge that was fed from one
-side, after run S4 failed IR drop there, and the clock tree sets the macros'
-clock lead at 46 ps with a wider choice of feeds, after run S5 failed the
-clock report (run R6).
+The layout changed twice from release 1.0 to 1.1, each for a failing check.
+The power grid adds a strap pair at each macro channel edge that was fed from
+one side, after run S4 failed IR drop there, and the clock tree sets the
+macros' clock lead at 46 ps with a wider choice of feeds, after run S5 failed
+the clock report (run R6). Release 1.2 keeps release 1.1's layout and adds
+the functional ECO of the RTL change: 333 cells and 519 nets routed again,
+no released cell moved, removed or resized (run E3).
 
 ## Releases
 
 | Release | Commit | State | Record |
 |---|---|---|---|
-| 1.1 | 63bf347 | signed off, the release for hand-off: release run S8, `SIGNOFF PASS guwahati_sf: 29 passed` with the release bars | [runs/release-1.1.rst](runs/release-1.1.rst) |
+| 1.2 | 553d768 | signed off, the release for hand-off: release run S10, `SIGNOFF PASS guwahati_sf: 30 passed` with the release bars; a functional ECO on the routed database of 1.1 | [runs/release-1.2.rst](runs/release-1.2.rst) |
+| 1.1 | 63bf347 | signed off, superseded by 1.2: release run S8, `SIGNOFF PASS guwahati_sf: 29 passed` with the release bars | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.0 | 9695a4c | superseded, because it was not signed off (run S5 failed the mutation check and had the macro clock lead open) | [runs/release-1.0.rst](runs/release-1.0.rst) |
 
-Take release 1.1 for integration. Its views are built by `make handoff`
-from a clean checkout of its commit, and its layout is that of run S6.
-
-Release 1.2, the region entry parity injection made by a functional ECO on
-the routed database of release 1.1, is not made. Its ECO run E3
+Take release 1.2 for integration. Its views are built by `make handoff`
+from a clean checkout of its commit; its layout is release 1.1's (run S6)
+with the functional ECO of run E3, and what integration must do to take it in
+place of 1.1 is in "Guwahati-SF integration notes"
+([doc/integration.rst](doc/integration.rst)), section "Taking release 1.2 in
+place of release 1.1". The ECO run E3
 ([runs/e3-functional-eco-release-1.2.rst](runs/e3-functional-eco-release-1.2.rst))
 gives a patch of 135 cells (333 with the repair) that moves no released cell
-and is proved equal to the changed RTL, and its record run S9 from a clean
-clone ended `SIGNOFF PASS guwahati_sf: 29 passed` with setup +18.7 ps, hold
-+9.5 ps and IR 1.70% (runs/signoff.csv holds its figures). Its release run
-(`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) has not been
-made. Run E2
+and is proved equal to the changed RTL; the record run S9 from a clean clone
+wrote runs/signoff.csv, and the release run S10 held the design to it. Run
+E2
 ([runs/e2-functional-eco-release-1.2.rst](runs/e2-functional-eco-release-1.2.rst))
 is the earlier attempt that found no routable patch.
 
@@ -151,7 +160,7 @@ checkout with its full history:
    and GDS in `build/eco/flow` with the flow's own final stage, and checks
    for the withdrawn macro.
 
-State on the RTL of main (run E3): the difference finds 525 changed
+State of release 1.2 (run E3): the difference finds 525 changed
 endpoints, 480 of them the way registers of the four banks behind the write
 enable that a region entry error now holds low. One proved cut point in each
 bank, the write enable gated by that bank's stored region entry error flag,
@@ -159,7 +168,7 @@ settles 121 endpoints each with one or two new cells, and the patch has 135
 cells and 47 reconnected pins. The ECO layout routes with no congested gcell
 or router marker, passes the frozen check (333 cells added, none removed,
 resized or moved, 519 nets routed again) and the equivalence checks, and
-`make signoff` of this checkout passed (run S9). Run E2 records the attempts
+`make signoff` of this checkout passed (runs S9 and S10). Run E2 records the attempts
 before: built endpoint by endpoint the patch needed 2,740 cells and did not
 route, and a cut point chosen by simulation alone failed equivalence.
 [doc/figures/layout_e3_eco.png](doc/figures/layout_e3_eco.png), drawn by
@@ -199,12 +208,8 @@ Closed:
   chain of the final netlist, the four-state reset check, the macro IR
   figures, the latency histogram and the pin order.
 
-Open: the release run of release 1.2. Release 1.1 (commit 63bf347) is
-signed off and signoff/pending is empty for it since run S6. The RTL on main
-adds CONTROL[6] and three fixes; its functional ECO on the release's routed
-database is made (run E3) and its whole sign-off run S9 passed with the
-figures recorded, but the `--release` run, the release record and the
-hand-off views of 1.2 are not made, so release 1.2 is not made.
+Open: nothing. Release 1.2 (commit 553d768) is signed off by its release
+run S10, and signoff/pending is empty.
 
 Known weaknesses, listed in [tb/README.rst](tb/README.rst) and the run
 records:
@@ -213,14 +218,11 @@ records:
 - The catch of mutant 0 rests on one bank's schedule in the parity run, so a
   change of that schedule can lose it.
 - Forced writes cannot be injected from the ports. Region entry parity
-  errors cannot be injected from the ports of release 1.1. The RTL on main
-  adds CONTROL.inject_region_parity (CONTROL[6]) for the next
-  release, with its interface, reference model, outside review (section
-  "Review of the region entry parity injection" of "Design review") and
-  the parity run's region entry parity step, which passes on it, and every
-  bench run passes on it from zero and random start values on seeds 1 to 8
-  (run F7). Its ECO layout passed sign-off (runs E3 and S9); until release
-  1.2 is made, the ports of the released block cannot inject it.
+  errors can be injected from release 1.2 on, by CONTROL.inject_region_parity
+  (CONTROL[6]); release 1.1, which integration may still hold, ignores the
+  bit. The weakness that no test reached the region summary's parity check
+  is closed: the parity run's region entry step reaches it from the ports
+  (run F7), and coverage misses none of its lines.
 - The difference finder's simulation of 10,240 patterns proposed a cut point
   that was wrong at 741 registers (run E2); only its proofs and the
   equivalence checks can be trusted. It finds the banks' cut points only
@@ -231,17 +233,24 @@ records:
   the difference proves every layout net that a patch reads, but any other
   script that pairs the synthesized and the routed netlist by name would be
   misled.
-- The ECO's worst setup path, ``res0_ready`` to ``u_result.out_data[118]``
-  at +18.7 ps, is 2.4 ps under release 1.1's worst, and why it lost slack was
-  not traced (run S9).
-- Known faults of release 1.1, none reachable from its ports without a real
+- The ECO's setup repair reached beyond the touched paths: on estimated
+  wires 1,122 endpoints were under its 10 ps margin (``res0_valid`` worst at
+  -404 ps), and it moved 33 of the 48 loads of the released net behind
+  ``rebuffer21432`` behind three new BUFx2 buffers. The path from
+  ``res0_ready`` through ``rebuffer33796`` to ``u_result.out_data[118]``
+  lost 23.5 ps (+42.2 ps in release 1.1, +18.7 ps now, the block's worst),
+  traced in the record "Release 1.2"
+  ([runs/release-1.2.rst](runs/release-1.2.rst)), section "The worst setup
+  path".
+- Known faults of release 1.1, fixed in release 1.2, none reachable from the
+  ports of 1.1 without a real
   parity error in a region entry: UE_LOG records the bank of the pass and
   the lowest bad way for a region entry error, where the interface gives
   zero; UE_COUNT can lose counts when errors are found twice a cycle for
   more than three cycles; and a replay that finds a region entry error
   still writes its recall's effect, where the interface says that the pass
   changes nothing. They were found in writing the region entry parity
-  injection, whose RTL change fixes them.
+  injection, whose RTL change fixes them (run F7).
 - The reset_ring run now holds each pause in results to the bound that
   "Guwahati-SF interface" gives for waits behind late BIRsps (run F6, which
   found the miss at recall queue depth 16 to be such a pause, reached at
@@ -280,8 +289,8 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, both netlists, SPEF and SDC, each read back; it needs a whole sign-off run, and `KEEP_FINAL=1` takes the final layout and that run as they stand |
 | `make handoff-bad` | the bad inputs that every read-back and the withdrawn-shape check must refuse |
 | `make doc-tables` | the generated tables of the documents, from the final layout and the sign-off run (`DOC_RUN` names the run) |
-| `make signoff` | the whole level from a clean checkout to GDS by the functional ECO on release 1.1, then the sign-off command and the project's own scripts (one to two hours for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); on main's RTL it passed as run S9 (about three and a half hours on 8 cores), and release 1.1 is signed off from a checkout of its own commit |
-| `make picture`, `make routed-picture` | the layout picture by unit from the final DEF, and the routed view from the GDS |
+| `make signoff` | the whole level from a clean checkout to GDS by the functional ECO on release 1.1, then the sign-off command and the project's own scripts (one to two hours for the sign-off run on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); it passed as the record run S9 and the release run S10 of release 1.2 (three to three and a half hours each on 8 cores), and release 1.1 is signed off from a checkout of its own commit |
+| `make picture`, `make routed-picture` | the layout picture by unit from the final DEF of the functional ECO, and the routed view from its GDS |
 | `make worst-paths WORST_RUN=build/signoff/full` | the five worst setup and hold paths of a sign-off run, as a table for a run record |
 | `make drc-windows WORST_RUN=build/signoff/full` | the map of the windows that the DRC deck of a sign-off run ran on, and its markers by rule |
 | `make bench-starts` | every bench run with the RTL assertions on, from zero and random start values on seeds 1 to 8 |
