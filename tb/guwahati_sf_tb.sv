@@ -146,6 +146,7 @@ module guwahati_sf_tb;
 
   // Run control
   string test_name;
+  bit test_ready = 0;
   longint cycle_limit;
   longint hang_limit;
   int core_reset_edges;
@@ -3648,23 +3649,113 @@ module guwahati_sf_tb;
       test_name = "basic";
     end
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
+    if (!(test_name inside {"basic", "serial", "collide", "recall", "region", "ring", "parity", "backpressure",
+                            "reset_core", "reset_ring", "reset_both", "workload"})) begin
+      report_error($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
     start_run();
-    case (test_name)
-      "basic": run_basic();
-      "serial": run_serial();
-      "collide": run_collide();
-      "recall": run_recall();
-      "region": run_region();
-      "ring": run_ring();
-      "parity": run_parity();
-      "backpressure": run_backpressure();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "workload": run_workload();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    test_ready = 1;
+  end
+
+  // Tests, one block each
+  // The simulator compiles an initial block as one function, with every task
+  // that it calls inlined. One block that held all twelve tests took 20 to 40
+  // minutes to compile, and one block a test takes about five.
+  initial begin
+    wait (test_ready);
+    if (test_name == "basic") begin
+      run_basic();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "serial") begin
+      run_serial();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "collide") begin
+      run_collide();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "recall") begin
+      run_recall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "region") begin
+      run_region();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "ring") begin
+      run_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "parity") begin
+      run_parity();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_ring") begin
+      run_reset_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
   end
 
   task automatic finish_run();
