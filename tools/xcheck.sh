@@ -3,7 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xcheck
+out="${XCHECK_OUT:-build/xcheck}"
+root="${XCHECK_ROOT:-.}"
 fault="${XCHECK_FAULT:-}"
 seed="${XCHECK_SEED:-1}"
 mkdir -p "$out"
@@ -12,7 +13,7 @@ mkdir -p "$out"
 # XCHECK_FAULT=short-reset releases both resets after 2 ns, far below their
 # minimum length. XCHECK_FAULT=unreset-ready takes a copy of the RTL whose port
 # ready registers have no reset. Both runs must fail.
-rtl_files=$(sed -e 's/\/\/.*//' -e 's/#.*//' rtl/files.f | grep -v '^[[:space:]]*$')
+rtl_files=$(sed -e 's/\/\/.*//' -e 's/#.*//' "$root/rtl/files.f" | grep -v '^[[:space:]]*$' | sed "s|^|$root/|")
 plusargs=()
 case "$fault" in
   "")
@@ -28,7 +29,7 @@ case "$fault" in
       cp "$file" "$out/rtl/"
     done
     sed -i 's/ready_q    <= 1.b0;/ready_q    <= ready_q;/' "$out/rtl/gsf_port_in.sv"
-    if cmp -s rtl/gsf_port_in.sv "$out/rtl/gsf_port_in.sv"; then
+    if cmp -s "$root/rtl/gsf_port_in.sv" "$out/rtl/gsf_port_in.sv"; then
       echo "xcheck: cannot remove the ready reset from gsf_port_in.sv"
       exit 1
     fi
