@@ -11,9 +11,24 @@ SYNTH := $(BUILD)/synth
 FLOW := $(BUILD)/flow
 ECO := $(BUILD)/eco
 
-# Final layout that sign-off, the hand-off views and the project's scripts take
-# It is the functional ECO of release 1.1 on that release's routed database.
-FINAL_FLOW := $(ECO)/flow
+# Levels of sign-off
+# The frozen design is built from rtl/ by the flow, and its functional ECO from
+# that design's routed database with the patches of eco/. Sign-off, the hand-off
+# views and the project's scripts take the level that LEVEL names, each with
+# its own configuration, final layout and sign-off folder.
+LEVEL ?= frozen
+CONFIG_frozen := signoff/$(DESIGN).toml
+CONFIG_eco := signoff/$(DESIGN)_eco.toml
+FINAL_FLOW_frozen := $(FLOW)
+FINAL_FLOW_eco := $(ECO)/flow
+RTL_ROOT_frozen := .
+RTL_ROOT_eco := $(ECO)/src
+CONFIG := $(CONFIG_$(LEVEL))
+FINAL_FLOW := $(FINAL_FLOW_$(LEVEL))
+RTL_ROOT := $(RTL_ROOT_$(LEVEL))
+ifeq ($(CONFIG),)
+$(error LEVEL must be frozen or eco, not $(LEVEL))
+endif
 
 SDC := constraints/$(DESIGN).sdc
 
@@ -235,7 +250,7 @@ ci-flow: $(FLOW)/3_2_scan_stitch.odb check-withdrawn
 ci-equivalence: equivalence
 
 ci-early: $(FLOW)/3_2_scan_stitch.def
-	signoff run -j $(THREADS) signoff/$(DESIGN).toml --early $(FLOW)/3_2_scan_stitch.def --out $(BUILD)/signoff-early
+	signoff run -j $(THREADS) $(CONFIG_frozen) --early $(FLOW)/3_2_scan_stitch.def --out $(BUILD)/signoff-early
 
 ci-floorplan: $(FLOW)/3_2_scan_stitch.odb check-floorplan
 
@@ -254,7 +269,7 @@ assert-gate:
 	scripts/assert_gate.sh
 
 signoff-design:
-	signoff run -j $(THREADS) signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff-function
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-function-$(LEVEL)
 
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH)
@@ -273,8 +288,9 @@ include flow/backend.mk
 include flow/functional_eco.mk
 
 # Four-state reset check and scan shift
-xcheck:
-	tools/xcheck.sh
+# Both take the level's own RTL and final netlist.
+xcheck: $(if $(filter eco,$(LEVEL)),$(ECO)/src/.applied)
+	XCHECK_ROOT=$(RTL_ROOT) XCHECK_OUT=$(BUILD)/xcheck/$(LEVEL) tools/xcheck.sh
 
 xcheck-bad:
 	@mkdir -p $(BUILD)/xcheck
@@ -284,13 +300,14 @@ xcheck-bad:
 	  else echo "xcheck-bad: $$fault failed as it must"; fi; done
 
 SCAN_NETLIST ?= $(FINAL_FLOW)/6_final.v
+SCAN_OUT := $(BUILD)/scan/$(LEVEL)
 scan-shift: $(SCAN_NETLIST)
-	tools/scan_shift.sh $(SCAN_NETLIST)
+	SCAN_OUT=$(SCAN_OUT) tools/scan_shift.sh $(SCAN_NETLIST)
 
 scan-shift-bad: $(SCAN_NETLIST)
-	@mkdir -p $(BUILD)/scan
+	@mkdir -p $(SCAN_OUT)
 	@for fault in cut-si cut-se; do \
-	  if SCAN_FAULT=$$fault tools/scan_shift.sh $(SCAN_NETLIST) > $(BUILD)/scan/$$fault.out 2>&1; then \
+	  if SCAN_OUT=$(SCAN_OUT) SCAN_FAULT=$$fault tools/scan_shift.sh $(SCAN_NETLIST) > $(SCAN_OUT)/$$fault.out 2>&1; then \
 	    echo "scan-shift-bad: $$fault passed"; exit 1; \
 	  else echo "scan-shift-bad: $$fault failed as it must"; fi; done
 
@@ -316,10 +333,18 @@ latency-histogram-bad:
 # Own scripts beside the sign-off run
 SIGNOFF_SCRIPTS += xcheck scan-shift
 
-# Whole sign-off of the level, from a clean checkout to GDS
+# Whole sign-off of both levels, from a clean checkout to GDS
+# The frozen design is built first, because the ECO starts from its routed
+# database. The two sign-off runs then go side by side, each with its scripts,
+# and the output of each shows once it ends.
 # The scripts added here join the list that the back-end include started.
 signoff-scripts: $(SIGNOFF_SCRIPTS)
-signoff: signoff-full
+signoff:
+	$(MAKE) --no-print-directory LEVEL=frozen $(FLOW)/6_final.def $(FLOW)/6_final.gds $(FLOW)/6_final.spef
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-frozen signoff-eco
+
+signoff-frozen signoff-eco: signoff-%:
+	$(MAKE) --no-print-directory LEVEL=$* signoff-full
 
 # Tables of the documents
 # They are read from the final layout and the sign-off run as they stand, and
@@ -336,11 +361,11 @@ doc-tables:
 	$(PYTHON) scripts/macro_ir.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL_FLOW)/6_final.def $(addprefix --macro ,$(MACROS)) \
 	  --out $(BUILD)/doc/macro_ir.csv --rst $(TABLES)/macro_ir.rst --run "$(DOC_RUN)"
 	$(PYTHON) scripts/power_tables.py --report $(SIGNOFF_OUT)/report.json --instances $(SIGNOFF_OUT)/power/instances.tsv \
-	  --config signoff/$(DESIGN).toml --run "$(DOC_RUN)" --power $(TABLES)/power.rst --bumps $(TABLES)/supply_bumps.rst \
+	  --config $(CONFIG) --run "$(DOC_RUN)" --power $(TABLES)/power.rst --bumps $(TABLES)/supply_bumps.rst \
 	  --drop $(TABLES)/rail_drop.rst
 	$(PYTHON) scripts/timing_table.py --report $(SIGNOFF_OUT)/report.json --run "$(DOC_RUN)" --out $(TABLES)/timing.rst
-	$(PYTHON) scripts/unit_cells.py --synth $(RELEASE_SYNTH)/$(DESIGN).v --final $(FINAL_FLOW)/6_final.v \
-	  --patch $(ECO_PATCH) --run "$(DOC_RUN)" --out $(TABLES)/unit_cells.rst
+	$(PYTHON) scripts/unit_cells.py --synth $(FROZEN_SYNTH)/$(DESIGN).v --final $(FINAL_FLOW)/6_final.v \
+	  $(if $(filter eco,$(LEVEL)),--patch $(ECO_PATCH)) --run "$(DOC_RUN)" --out $(TABLES)/unit_cells.rst
 	$(PYTHON) scripts/latency_histogram.py --log "$(SIGNOFF_OUT)/bench/run.test=workload.log" --fold 16 \
 	  --run "$(DOC_RUN)" --rst $(TABLES)/latency_histogram.rst
 
@@ -386,4 +411,4 @@ doc-tables-bad:
 ci:
 	scripts/ci.sh
 
-.PHONY: doc-tables doc-tables-bad unit-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff ci
+.PHONY: doc-tables doc-tables-bad unit-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff signoff-frozen signoff-eco ci

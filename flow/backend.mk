@@ -3,8 +3,9 @@
 include tools/backend.mk
 
 REPORTS := $(FLOW)/reports
-HANDOFF := $(BUILD)/handoff
-SIGNOFF_OUT := $(BUILD)/signoff/full
+FINAL_REPORTS := $(FINAL_FLOW)/reports
+HANDOFF := $(BUILD)/handoff/$(LEVEL)
+SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
@@ -22,9 +23,7 @@ INPUTS_5_route := $(FLOW)/5_1_global_route.odb flow/route.tcl scripts/check_rout
 INPUTS_5_3_eco := $(FLOW)/5_2_route.odb $(FLOW)/5_2_route.spef flow/eco.tcl scripts/check_route.py $(LOAD)
 INPUTS_6_final := $(FLOW)/5_3_eco.odb flow/finish.tcl $(LOAD)
 INPUTS_6_gds := $(FLOW)/6_final.def flow/gds.py $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
-INPUTS_6_picture := $(FINAL_FLOW)/6_final.def flow/unit_picture.py flow/layout_views.py $(CELL_LEFS) $(MACRO_LEFS)
-INPUTS_6_routed_picture := $(FINAL_FLOW)/6_final.gds flow/picture.py
-.SECONDARY: $(FLOW)/handoff_SS.inputs $(FLOW)/handoff_FF.inputs
+.SECONDARY: $(FINAL_FLOW)/handoff_SS.inputs $(FINAL_FLOW)/handoff_FF.inputs
 
 # Clock trees
 cts: $(FLOW)/4_cts.odb
@@ -65,7 +64,7 @@ finish: $(FLOW)/6_final.odb
 $(FLOW)/6_final.odb: $(FLOW)/6_final.inputs
 	$(call layout_step,flow/finish.tcl,$(FLOW)/logs/6_final.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/6_final.log
-$(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb
+$(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef: $(FLOW)/6_final.odb
 
 # GDS merge
 gds: $(FLOW)/6_final.gds
@@ -77,15 +76,19 @@ $(FLOW)/6_final.gds: $(FLOW)/6_gds.inputs
 
 # Layout pictures
 # The picture shows macros and cells by unit, the routed view every signal layer.
-# Both draw the final layout that sign-off judges (the functional ECO's).
+# Both draw the final layout of the level.
 PICTURE_TITLE ?=
-picture: $(FLOW)/6_final_units.png
-$(FLOW)/6_final_units.png: $(FLOW)/6_picture.inputs
+picture: $(FINAL_FLOW)/6_final_units.png
+$(FINAL_FLOW)/units_picture.inputs: $(FINAL_FLOW)/6_final.def FORCE
+	@$(PYTHON) scripts/stage_inputs.py $@ $(FINAL_FLOW)/6_final.def flow/unit_picture.py flow/layout_views.py $(CELL_LEFS) $(MACRO_LEFS)
+$(FINAL_FLOW)/6_final_units.png: $(FINAL_FLOW)/units_picture.inputs
 	$(PYTHON) flow/unit_picture.py --def $(FINAL_FLOW)/6_final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	  --title "$(PICTURE_TITLE)" --out $@
 
-routed-picture: $(FLOW)/6_final.png
-$(FLOW)/6_final.png: $(FLOW)/6_routed_picture.inputs
+routed-picture: $(FINAL_FLOW)/6_final.png
+$(FINAL_FLOW)/routed_picture.inputs: $(FINAL_FLOW)/6_final.gds FORCE
+	@$(PYTHON) scripts/stage_inputs.py $@ $(FINAL_FLOW)/6_final.gds flow/picture.py
+$(FINAL_FLOW)/6_final.png: $(FINAL_FLOW)/routed_picture.inputs
 	$(PYTHON) flow/picture.py --gds $(FINAL_FLOW)/6_final.gds --out $@
 
 # Hand-off views
@@ -111,19 +114,19 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
 
-$(FLOW)/views.sdc: $(SDC)
-	@mkdir -p $(FLOW)
+$(FINAL_FLOW)/views.sdc: $(SDC)
+	@mkdir -p $(FINAL_FLOW)
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $@
 
-$(FLOW)/handoff_%.inputs: $(FINAL_DEPS) FORCE
+$(FINAL_FLOW)/handoff_%.inputs: $(FINAL_DEPS) FORCE
 	@$(PYTHON) scripts/stage_inputs.py $@ $(FINAL_FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/$*.spef flow/views.tcl \
 	  flow/settings.tcl $(SDC) --word "$(if $(filter SS,$*),$(SLOW_LIBS),$(FAST_LIBS))"
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(FLOW)/handoff_%.inputs $(FLOW)/views.sdc
-	@mkdir -p $(HANDOFF) $(FLOW)/logs
-	VIEW_CORNER=$* SIGNOFF_ROLE=$(role_$*) VIEW_DB=$(FINAL_FLOW)/6_final.odb VIEW_SDC=$(FLOW)/views.sdc VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
-	  HANDOFF_DIR=$(HANDOFF) $(call layout_step,flow/views.tcl,$(FLOW)/logs/handoff_$*.log)
-	$(PYTHON) scripts/check_log.py $(FLOW)/logs/handoff_$*.log
+$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL_FLOW)/handoff_%.inputs $(FINAL_FLOW)/views.sdc
+	@mkdir -p $(HANDOFF) $(FINAL_FLOW)/logs
+	VIEW_CORNER=$* SIGNOFF_ROLE=$(role_$*) VIEW_DB=$(FINAL_FLOW)/6_final.odb VIEW_SDC=$(FINAL_FLOW)/views.sdc VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
+	  HANDOFF_DIR=$(HANDOFF) $(call layout_step,flow/views.tcl,$(FINAL_FLOW)/logs/handoff_$*.log)
+	$(PYTHON) scripts/check_log.py $(FINAL_FLOW)/logs/handoff_$*.log
 	$(if $(filter SS,$*),$(PYTHON) scripts/abstract_supply.py $(HANDOFF)/$(DESIGN).lef --layer M9)
 
 # The slow session also writes the abstract and the netlists
@@ -156,22 +159,22 @@ include flow/handoff_checks.mk
 SIGNOFF_SCRIPTS += clock-report pin-order macro-ir
 
 signoff-full: $(FINAL_FLOW)/6_final.def $(FINAL_FLOW)/6_final.gds
-	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
+	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
-	echo "signoff-full: exit $$status"; exit $$status
+	echo "signoff-full: $(LEVEL) exit $$status"; exit $$status
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 
 # Slack run between layouts and its worst paths
-SLACK_OUT := $(BUILD)/signoff-slack
+SLACK_OUT := $(BUILD)/signoff-slack-$(LEVEL)
 signoff-slack: $(FINAL_FLOW)/6_final.def $(FINAL_FLOW)/6_final.gds
-	signoff run -j 6 signoff/$(DESIGN).toml --only slack,electrical --out $(SLACK_OUT)
+	signoff run -j 6 $(CONFIG) --only slack,electrical --out $(SLACK_OUT)
 
 # Five worst setup paths at SS and hold paths at FF, as a table for a run record
 WORST_RUN ?= $(SLACK_OUT)
 worst-paths:
-	$(PYTHON) scripts/worst_paths.py --run $(WORST_RUN) --out $(REPORTS)/worst_paths_$(notdir $(WORST_RUN)).rst
+	$(PYTHON) scripts/worst_paths.py --run $(WORST_RUN) --out $(FINAL_REPORTS)/worst_paths_$(notdir $(WORST_RUN)).rst
 
 # Windows that the DRC deck of a sign-off run ran on, and its markers by rule
 drc-windows:
@@ -187,7 +190,7 @@ worst-paths-bad:
 
 # Clock insertion and skew by group
 clock-report:
-	$(CLOCK_REPORT) --odb $(FINAL_FLOW)/6_final.odb --extracted --out $(REPORTS)/6_final_clock.json
+	$(CLOCK_REPORT) --odb $(FINAL_FLOW)/6_final.odb --extracted --out $(FINAL_REPORTS)/6_final_clock.json
 
 # A placed database has no tree, so no macro leads the registers, and the
 # final one must fail a window that ends under its lead
@@ -195,7 +198,7 @@ clock-report-bad:
 	@if $(CLOCK_REPORT) --odb $(FLOW)/3_3_detail_place.odb --out $(REPORTS)/clock_bad.json; then \
 	  echo "clock-report-bad: a database without a tree passed"; exit 1; \
 	else echo "clock-report-bad: the database without a tree failed as it must"; fi
-	@if $(CLOCK_REPORT) --odb $(FINAL_FLOW)/6_final.odb --extracted --max-macro-lead 40 --out $(REPORTS)/clock_bad_window.json; then \
+	@if $(CLOCK_REPORT) --odb $(FINAL_FLOW)/6_final.odb --extracted --max-macro-lead 40 --out $(FINAL_REPORTS)/clock_bad_window.json; then \
 	  echo "clock-report-bad: a lead over the window passed"; exit 1; \
 	else echo "clock-report-bad: the lead over the window failed as it must"; fi
 

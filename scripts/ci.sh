@@ -4,48 +4,82 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
-passed=0
-failed=0
-failures=()
+JOBS="${JOBS:-4}"
+steps=13
+logs=build/ci
+results="$logs/steps.tsv"
+mkdir -p "$logs"
+: > "$results"
 
-# Run one step and count it
+# Run one step into its own log, and record its result and time
 step() {
   local name="$1"
   shift
+  local start status seconds
+  start=$(date +%s)
   echo "ci: ${name} started $(date -u +%H:%M:%S)"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "ci: ${name} passed $(date -u +%H:%M:%S)"
+  if "$@" > "$logs/${name}.log" 2>&1; then
+    status=passed
   else
-    failed=$((failed + 1))
-    failures+=("${name}")
-    echo "ci: ${name} FAILED $(date -u +%H:%M:%S)"
+    status=FAILED
+  fi
+  seconds=$(( $(date +%s) - start ))
+  printf '%s\t%s\t%s\n' "$name" "$status" "$seconds" >> "$results"
+  echo "ci: ${name} ${status} $(date -u +%H:%M:%S) after ${seconds} s"
+  if [ "$status" != passed ]; then
+    tail -40 "$logs/${name}.log" | sed "s/^/ci: ${name}: /"
+    return 1
   fi
 }
 
-# Reference model and its generated cases
-step model-tests python3 -m pytest -q model
-step model-cases python3 model/gen_cases.py --check
+# Function checks of the frozen design
+function_frozen() {
+  step signoff-function signoff run -j "${JOBS}" signoff/guwahati_sf.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+}
 
-# Lock, design, bench and mutants
-step signoff-function signoff run -j "${THREADS}" signoff/guwahati_sf.toml \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+# Function checks of the ECO's patched sources
+function_eco() {
+  step eco-sources make eco-sources || return 1
+  step eco-xcheck make xcheck LEVEL=eco &
+  step eco-function signoff run -j "${JOBS}" signoff/guwahati_sf_eco.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco-function
+  wait
+}
 
-# Flow through global placement and its checks
-step flow make ci-flow THREADS="${THREADS}"
-step equivalence make ci-equivalence THREADS="${THREADS}"
-step early make ci-early THREADS="${THREADS}"
-step floorplan make ci-floorplan THREADS="${THREADS}"
-step xcheck make xcheck
+# Flow through global placement and the checks on its result
+flow() {
+  step flow make ci-flow THREADS="${THREADS}" || return 1
+  step equivalence make ci-equivalence THREADS="${JOBS}" &
+  step early make ci-early THREADS="${JOBS}" &
+  step floorplan make ci-floorplan THREADS="${THREADS}"
+  step flow-bad-inputs make -s check-floorplan-outline-bad check-floorplan-hops-bad
+  wait
+}
 
-# Bad inputs that the project's own checks must refuse
-step bad-inputs make -s check-withdrawn-bad check-log-bad count-cells-bad count-cells-estimate-bad \
-  latency-histogram-bad route-gate-bad worst-paths-bad unit-cells-bad doc-tables-bad \
-  check-floorplan-outline-bad check-floorplan-hops-bad xcheck-bad
+# Model, four-state checks and bad inputs that need no layout
+quick() {
+  step model-tests python3 -m pytest -q model
+  step model-cases python3 model/gen_cases.py --check
+  step xcheck make xcheck LEVEL=frozen
+  step bad-inputs make -s check-withdrawn-bad check-log-bad count-cells-bad count-cells-estimate-bad \
+    latency-histogram-bad route-gate-bad worst-paths-bad unit-cells-bad doc-tables-bad xcheck-bad
+}
+
+# Run the four groups side by side
+# The function checks take four jobs each and the flow up to eight threads.
+start=$(date +%s)
+function_frozen &
+function_eco &
+flow &
+quick &
+wait
 
 # Summarize for the runner
-for name in "${failures[@]+"${failures[@]}"}"; do
-  echo "ci: failed step ${name}"
-done
-echo "ci: ${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+passed=$(awk -F'\t' '$2 == "passed"' "$results" | wc -l)
+failed=$(awk -F'\t' '$2 != "passed"' "$results" | wc -l)
+echo "ci: step times in seconds"
+sort -t$'\t' -k3,3nr "$results" | awk -F'\t' '{ printf "ci:   %-20s %-7s %6d\n", $1, $2, $3 }'
+awk -F'\t' '$2 != "passed" { print "ci: failed step " $1 }' "$results"
+echo "ci: ${passed} of ${steps} steps passed, ${failed} failed, in $(( $(date +%s) - start )) s"
+[ "${failed}" -eq 0 ] && [ "${passed}" -eq "${steps}" ]

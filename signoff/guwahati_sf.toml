@@ -2,15 +2,9 @@ include = "signoff/guwahati_sf.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/eco/synth/guwahati_sf.v"
-def = "build/eco/flow/6_final.def"
-gds = "build/eco/flow/6_final.gds"
-
-# The functional ECO changes release 1.1 on its routed database
-[frozen]
-start = "build/release/tree/build/flow/6_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "ports"]
-reason = "a functional ECO adds cells and wires to the released layout and moves none of its cells, pins or ports"
+synth = "build/synth/guwahati_sf.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
