@@ -407,8 +407,22 @@ doc-tables-bad:
 	  cat $(BUILD)/doc/bad_timing.out; echo "doc-tables-bad: the timing report failed for another reason"; exit 1; \
 	else echo "doc-tables-bad: the report without the fast corner's slack failed as it must"; fi
 
+# Frozen design's GDS against an earlier build of it, dates aside
+# GDS_REFERENCE names the other file, such as the GDS of release 1.1's run.
+GDS_REFERENCE ?=
+gds-equal: $(FLOW)/6_final.gds
+	$(PYTHON) scripts/gds_equal.py $(FLOW)/6_final.gds $(GDS_REFERENCE)
+
+# One byte of a shape changed, which the comparison must refuse
+gds-equal-bad: $(FLOW)/6_final.gds
+	$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(FLOW)/6_final.gds $(FLOW)/bad_byte.gds
+	@if $(PYTHON) scripts/gds_equal.py $(FLOW)/6_final.gds $(FLOW)/bad_byte.gds; then \
+	  echo "gds-equal-bad: a changed byte passed"; exit 1; \
+	else echo "gds-equal-bad: the changed byte failed as it must"; fi
+
 # Test command of the README
 ci:
 	scripts/ci.sh
 
-.PHONY: doc-tables doc-tables-bad unit-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff signoff-frozen signoff-eco ci
+.PHONY: doc-tables doc-tables-bad unit-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff signoff-frozen signoff-eco gds-equal gds-equal-bad ci
