@@ -1273,3 +1273,57 @@ named by their ``+test`` argument:
 
 What each run has shown, and which review findings it covers, is kept in
 "Design review".
+
+Functional ECO
+--------------
+
+A change after release 1.1 is made as a functional ECO on the frozen design's
+routed database. The frozen design is what ``rtl/`` and the flow build, and
+its RTL and scripts stay as they are. The change stands in ``eco/`` as a patch
+to the RTL and a patch to the testbench, with a short note of its reason and
+review cases. ``make eco-all`` takes these steps from a clean checkout:
+
+1. The flow builds the frozen design to its final database, DEF and GDS in
+   ``build/flow``, as ``make gds`` does.
+2. ``make eco-sources`` copies ``rtl/`` and ``tb/`` to ``build/eco/src``,
+   applies both patches and writes ``build/eco/design.json``, which names the
+   copies for sign-off.
+3. ``make eco-synth`` synthesizes the patched RTL, guided by the choices of
+   the frozen synthesis, so that logic that the change leaves alone comes out
+   in the same cells.
+4. ``make eco-diff`` writes ``build/eco/eco.patch``: each added cell with its
+   connections and each frozen pin that connects elsewhere. Synthesis still
+   redraws most gates after a small change, so the endpoints (flop data and
+   clock pins, macro inputs, output ports) are compared by function, not
+   structure. Random patterns separate the changed endpoints, every other
+   endpoint is proved unchanged, and each frozen signal that a new cone
+   reuses is proved equal before the patch may take it. Where many changed
+   endpoints lie behind one frozen net, such as the write enable of a bank,
+   it looks for a cut point: a net whose loads, moved to one signal of the
+   changed synthesis or to one new AND or OR gate, make every endpoint behind
+   it right, confirmed by a proof. Each layout net that the patch reads,
+   moves or gates is proved to carry the frozen synthesis's signal, since the
+   layout's restructuring can keep a cell's name and function while its
+   inputs change meaning. It stops when a patch would add more than
+   ``ECO_CELL_LIMIT`` cells (400).
+5. ``make eco-layout`` adds the cells beside what they connect to, with every
+   frozen cell locked, hangs new flops on the nearest clock leaf and scan_en
+   net, and splices them into a scan chain. It times the design with the
+   frozen design's extracted parasitics on every net that the patch leaves
+   alone, repairs only the paths through the patch, adds buffers only on new
+   or touched nets and changes no frozen cell, and routes only the touched
+   nets. It fails if a frozen cell moved or a touched path misses after
+   routing.
+6. ``make eco-final`` fills the rows and writes the final database, DEF,
+   netlist and GDS in ``build/eco/flow`` with the flow's own final stage.
+
+``signoff/guwahati_sf_eco.toml`` judges the ECO with the same limits. Its
+frozen table starts from the frozen design's final DEF and keeps placement,
+pins, pin order, outline and ports, and its goals allow no frozen cell to
+move, go or change size, at most 400 added cells and at most 600 nets routed
+again. ``make eco-equivalence`` proves the ECO netlist equal to the patched
+RTL with the project's two equivalence steps. The second pairs registers one
+to one, so it reads a copy of the ECO netlist without the frozen registers
+that the change drops, which stay in the layout with no reader. ``make
+eco-equivalence-bad`` shows that the proof refuses an added flop with an open
+or miswired data pin.
