@@ -42,6 +42,10 @@ proc report_slack {stage file} {
 read_spef -corner slow $release/6_final.spef
 read_spef -corner fast $release/6_final.spef
 report_slack release $reports/5_2_eco_release_slack.tsv
+set release_slacks [dict create]
+foreach pin [sta::endpoints] {
+    dict set release_slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+}
 
 # Record every start cell and the pins of every net
 proc placement_of {inst} {
@@ -573,95 +577,233 @@ proc report_touched {stage file endpoints} {
     return [list $worst_setup $worst_hold]
 }
 
-# Keep the start cells as they are through the repair
-# Only new cells may then be sized, and buffers added, so that no start cell
-# is resized and moved by the legalizer.
-# They are locked as well, because the repair legalizes the buffers that it
-# adds and moved a start cell by one site to make room for one.
-set kept {}
-set pinned {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch true
-        lappend kept $inst
+# Nets whose pins changed since a snapshot, and every net of a new or changed cell
+proc touched_nets {block cells nets} {
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [placement_of $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend pinned $inst
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $nets $name] || [dict get $nets $name] ne [pins_of $net]} {
+            dict set touched $name $net
+        }
     }
+    return $touched
 }
 
-# Repair the touched paths only where they miss
-# Released wires keep their extraction and new ones are estimated. The margins
-# lie under the release's own worst slacks after routing, but on the partly
-# estimated wires of the placed patch other ends fall under them too (1,122
-# endpoints in run S9), and the setup repair then buffers released nets on
-# their paths as well.
-lassign [report_touched eco_placed $reports/5_2_eco_placed_touched.tsv $endpoints] worst_setup worst_hold
-if {$worst_setup < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_buffer_removal -skip_remap -skip_gate_cloning
-    lassign [report_touched eco_setup_repaired $reports/5_2_eco_setup_touched.tsv $endpoints] worst_setup worst_hold
-}
-if {$worst_setup < $eco_setup_margin} {
-    # Swap thresholds of start cells in place, which keeps their footprint
-    foreach inst $kept {
-        $inst setDoNotTouch false
+# Unroute and route nets
+proc route_nets {touched drc_report congestion_report} {
+    set unrouted 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
     }
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint -skip_cell_moves
-    foreach inst $kept {
-        $inst setDoNotTouch true
-    }
-    lassign [report_touched eco_threshold_repaired $reports/5_2_eco_threshold_touched.tsv $endpoints] worst_setup worst_hold
-}
-if {$worst_hold < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
-    lassign [report_touched eco_hold_repaired $reports/5_2_eco_hold_touched.tsv $endpoints] worst_setup worst_hold
-}
-foreach inst $kept {
-    $inst setDoNotTouch false
-}
-legalize_new $block $start_cells
-foreach inst $pinned {
-    $inst setPlacementStatus PLACED
+    puts "eco: [dict size $touched] nets touched, $unrouted of them unrouted"
+    file delete -force $congestion_report $drc_report
+    global_route -end_incremental -congestion_report_file $congestion_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+    global_connect
 }
 
-# Unroute every net whose pins changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [placement_of $inst]} {
-        continue
+# Route the patch
+set congestion_report $reports/5_3_eco_congestion.rpt
+set drc_report $reports/5_3_eco_drc.rpt
+set touched [touched_nets $block $start_cells $start_nets]
+route_nets $touched $drc_report $congestion_report
+lassign [snapshot $block] routed_cells routed_nets
+
+# Time the touched nets on their own extraction
+# Every other net keeps the release's extraction, so only paths through the
+# patch can move. The touched nets are routed before the repair because the
+# timer estimates a net when a pin joins it, before the new cells are placed,
+# and these estimates stay (the reset net of 40 pins came to 154 fF in run S10,
+# and 1,122 endpoints fell under the setup margin).
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set touched_spef $::env(FLOW_DIR)/5_2_eco_touched.spef
+write_spef -nets [lmap net [dict values $touched] {sta::db_net_to_sta $net}] $touched_spef
+read_spef -corner slow $touched_spef
+read_spef -corner fast $touched_spef
+report_touched eco_patch_routed $reports/5_2_eco_patch_touched.tsv $endpoints
+
+# Endpoints that the patch reaches
+# A path counts when it crosses a touched net, or when a register on a touched
+# clock net launches or captures it.
+set all_endpoints [dict create]
+foreach pin [sta::endpoints] {
+    dict set all_endpoints [get_full_name $pin] $pin
+}
+set reach [dict create]
+set clocked {}
+set timing_nets [lmap net [dict values $touched] {sta::db_net_to_sta $net}]
+foreach pin [get_fanout -from $timing_nets -endpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+        lappend clocked [get_property $pin full_name]
+    } elseif {[dict exists $all_endpoints [get_full_name $pin]]} {
+        dict set reach [get_full_name $pin] data
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+}
+foreach clock_pin [lsort -unique $clocked] {
+    set register [get_cells -of_objects [get_pins $clock_pin]]
+    set outputs [get_pins -of_objects $register -filter "direction == output"]
+    foreach pin [concat [get_pins -of_objects $register] [get_fanout -from $outputs -endpoints_only]] {
+        set name [get_full_name $pin]
+        if {[dict exists $all_endpoints $name] && ![dict exists $reach $name]} {
+            dict set reach $name clock
         }
     }
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [pins_of $net]} {
-        dict set touched $name $net
-    }
+set reach_table [open $reports/5_2_eco_reach.tsv w]
+puts $reach_table "endpoint\tvia\tsetup_ps\thold_ps"
+dict for {name via} $reach {
+    set pin [dict get $all_endpoints $name]
+    puts $reach_table [format "%s\t%s\t%.1f\t%.1f" $name $via [get_property $pin slack_max] [get_property $pin slack_min]]
 }
-set unrouted 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
-    }
-}
-puts "eco: [dict size $touched] nets touched, $unrouted of them unrouted"
-set congestion_report $reports/5_3_eco_congestion.rpt
-set drc_report $reports/5_3_eco_drc.rpt
-file delete -force $congestion_report $drc_report
-global_route -end_incremental -congestion_report_file $congestion_report
+close $reach_table
+set through_clock [llength [lsearch -all [dict values $reach] clock]]
+puts "eco: [dict size $reach] of [dict size $all_endpoints] endpoints in the reach of the patch, $through_clock of them only through [llength [lsort -unique $clocked]] registers on touched clock nets"
 
-# Route the touched nets
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
-global_connect
+# Count the endpoints under the margins
+# The margins lie under the release's own worst slacks, so an endpoint outside
+# the reach under a margin means that its timing is not the release's.
+set under_setup {}
+set under_hold {}
+set outside {}
+dict for {name pin} $all_endpoints {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup < $eco_setup_margin} {
+        lappend under_setup $name
+    }
+    if {$hold < $eco_hold_margin} {
+        lappend under_hold $name
+    }
+    if {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && ![dict exists $reach $name]} {
+        lappend outside $name
+    }
+}
+puts "eco: [llength $under_setup] endpoints under the setup margin of $eco_setup_margin ps and [llength $under_hold] under the hold margin of $eco_hold_margin ps, [llength $outside] of them outside the reach"
+foreach name [lrange $outside 0 9] {
+    report_checks -to [dict get $all_endpoints $name] -path_delay min_max -fields {slew cap fanout}
+}
+if {[llength $outside] > 0} {
+    error "eco: [llength $outside] endpoints outside the reach of the patch are under a margin"
+}
+
+# Repair the paths through the patch where they miss
+# Start cells and every net that the patch left alone are marked dont_touch,
+# so that the repair can only size new cells and buffer touched nets. Start
+# cells are locked as well, because the repair legalizes the buffers that it
+# adds and once moved a start cell by one site to make room for one.
+if {[llength $under_setup] > 0 || [llength $under_hold] > 0} {
+    global_route -start_incremental
+    set kept {}
+    set pinned {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch true
+            lappend kept $inst
+        }
+        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend pinned $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch true
+            lappend kept $net
+        }
+    }
+    # A pass can stop a few ps short of the margin, and the next one then closes it
+    set worst [tcl::mathfunc::min {*}[lmap name $under_setup {get_property [dict get $all_endpoints $name] slack_max}] 1e9]
+    for {set pass 0} {$pass < 3 && $worst < $eco_setup_margin} {incr pass} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_buffer_removal -skip_remap -skip_gate_cloning
+        set last $worst
+        set worst [tcl::mathfunc::min {*}[lmap name $under_setup {get_property [dict get $all_endpoints $name] slack_max}] 1e9]
+        puts [format "eco: setup repair pass %d, worst of those endpoints %.1f ps" [expr {$pass + 1}] $worst]
+        if {$worst <= $last} {
+            break
+        }
+    }
+    if {[llength $under_hold] > 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+    }
+    foreach object $kept {
+        $object setDoNotTouch false
+    }
+    legalize_new $block $start_cells
+    foreach inst $pinned {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Record the repair's cells and the nets they went on
+    set repair_table [open $reports/5_2_eco_repair.tsv w]
+    puts $repair_table "cell\tchange\tmaster\tnet\tnet_origin"
+    set buffers 0
+    set on_released 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $routed_cells $name]} {
+            if {[lindex [dict get $routed_cells $name] 0] ne $master} {
+                puts $repair_table "$name\tresized\t$master\t\t"
+                incr resized
+            }
+            continue
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [[$iterm getNet] getName]
+            }
+        }
+        set origin [expr {[dict exists $start_nets $input] ? "released" : "new"}]
+        puts $repair_table "$name\tadded\t$master\t$input\t$origin"
+        incr buffers
+        if {$origin eq "released"} {
+            incr on_released
+        }
+    }
+    close $repair_table
+    puts "eco: the repair added $buffers cells, $on_released of them on released nets, and resized $resized cells"
+
+    # Check that the repair left every other net alone
+    set changed 0
+    dict for {name pins} $start_nets {
+        if {[dict exists $touched $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {$net eq "NULL" || [pins_of $net] ne $pins} {
+            puts "eco: the repair changed net $name, which the patch left alone"
+            incr changed
+        }
+    }
+    if {$changed > 0} {
+        error "eco: the repair changed $changed nets that the patch left alone"
+    }
+    report_touched eco_repaired $reports/5_2_eco_repaired_touched.tsv $endpoints
+
+    # Route the nets that the repair changed
+    route_nets [touched_nets $block $routed_cells $routed_nets] $drc_report $congestion_report
+}
 
 # Repair antennas on the new wires and route them again
 set antennas [check_antennas -report_file $reports/5_3_eco_antenna.rpt]
@@ -700,11 +842,11 @@ dict for {name placement} $start_cells {
         incr swapped
     }
 }
-if {$moved > 0} {
-    error "eco: $moved start cells moved or went"
+if {$moved > 0 || $swapped > 0} {
+    error "eco: $moved start cells moved or went and $swapped changed their master"
 }
 set total [llength [$block getInsts]]
-puts "eco: [expr {$total - [dict size $start_cells]}] cells added in all, $swapped start cells swapped in place, none moved"
+puts "eco: [expr {$total - [dict size $start_cells]}] cells added in all, no start cell moved or changed"
 
 # Save the routed database, then time it on its own extraction
 # The database is written first, because extraction drops the router's
@@ -717,6 +859,45 @@ read_spef -corner slow $::env(FLOW_DIR)/5_3_eco.spef
 read_spef -corner fast $::env(FLOW_DIR)/5_3_eco.spef
 report_slack eco $reports/5_3_eco_slack.tsv
 lassign [report_touched eco_routed $reports/5_3_eco_touched.tsv $endpoints] worst_setup worst_hold
+
+# Compare every endpoint with the release
+# Only paths in the reach of the patch may move. An endpoint outside it that
+# moves by more than 1 ps is listed, since its cause is not the patch's logic
+# (a neighbour's new wire, or the mean clock arrival that the port budgets follow).
+set moved_table [open $reports/5_3_eco_moved.tsv w]
+puts $moved_table "endpoint\tvia\trelease_setup_ps\teco_setup_ps\trelease_hold_ps\teco_hold_ps"
+set moved_count [dict create none 0 clock 0 data 0]
+set moved_worst [dict create none 0.0 clock 0.0 data 0.0]
+foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    if {![dict exists $release_slacks $name]} {
+        continue
+    }
+    lassign [dict get $release_slacks $name] release_setup release_hold
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set shift 0.0
+    foreach {before after} [list $release_setup $setup $release_hold $hold] {
+        # An unconstrained side has an infinite slack on both sides
+        if {abs($before) < 1e20 && abs($after) < 1e20} {
+            set shift [expr {max($shift, abs($after - $before))}]
+        } elseif {abs($before) < 1e20 || abs($after) < 1e20} {
+            set shift 1e30
+        }
+    }
+    if {$shift <= 1.0} {
+        continue
+    }
+    set via [expr {[dict exists $reach $name] ? [dict get $reach $name] : "none"}]
+    dict incr moved_count $via
+    dict set moved_worst $via [expr {max([dict get $moved_worst $via], $shift)}]
+    puts $moved_table [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $via $release_setup $setup $release_hold $hold]
+}
+close $moved_table
+foreach via {none clock data} {
+    set text [dict get {none "outside the reach" clock "reached only through a clock net" data "reached through a touched net"} $via]
+    puts [format "eco: %d released endpoints %s moved by more than 1 ps, at most %.1f ps" [dict get $moved_count $via] $text [dict get $moved_worst $via]]
+}
 set paths "no endpoint touched"
 if {[llength $endpoints] > 0} {
     with_output_to_variable paths {
