@@ -633,7 +633,7 @@ lassign [snapshot $block] routed_cells routed_nets
 # and 1,122 endpoints fell under the setup margin).
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set touched_spef $::env(FLOW_DIR)/5_2_eco_touched.spef
-write_spef -nets [lmap net [dict values $touched] {sta::db_net_to_sta $net}] $touched_spef
+write_spef -nets [get_nets [dict keys $touched]] $touched_spef
 read_spef -corner slow $touched_spef
 read_spef -corner fast $touched_spef
 report_touched eco_patch_routed $reports/5_2_eco_patch_touched.tsv $endpoints
@@ -647,7 +647,7 @@ foreach pin [sta::endpoints] {
 }
 set reach [dict create]
 set clocked {}
-set timing_nets [lmap net [dict values $touched] {sta::db_net_to_sta $net}]
+set timing_nets [get_nets [dict keys $touched]]
 foreach pin [get_fanout -from $timing_nets -endpoints_only] {
     if {[get_property $pin is_register_clock]} {
         lappend clocked [get_property $pin full_name]
