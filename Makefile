@@ -339,9 +339,13 @@ SIGNOFF_SCRIPTS += xcheck scan-shift
 # and the output of each shows once it ends.
 # The scripts added here join the list that the back-end include started.
 signoff-scripts: $(SIGNOFF_SCRIPTS)
+# The endpoint comparison of the two layouts follows, on both runs' parasitics.
 signoff:
 	$(MAKE) --no-print-directory LEVEL=frozen $(FLOW)/6_final.def $(FLOW)/6_final.gds $(FLOW)/6_final.spef
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-frozen signoff-eco
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-frozen signoff-eco || status=1; \
+	$(MAKE) --no-print-directory compare-endpoints || status=1; \
+	echo "signoff: both levels, exit $$status"; exit $$status
 
 signoff-frozen signoff-eco: signoff-%:
 	$(MAKE) --no-print-directory LEVEL=$* signoff-full

@@ -25,7 +25,7 @@ ECO_DESIGN := $(ECO)/design.json
 TB_FILES := $(shell sed -e 's/\/\/.*//' -e 's/#.*//' tb/files.f 2>/dev/null | grep -v '^[[:space:]]*[-+]')
 
 .PHONY: eco-sources eco-synth eco-diff eco-layout eco-final eco-all eco-picture \
-  eco-equivalence eco-equivalence-bad eco-frozen eco-function
+  eco-equivalence eco-equivalence-bad eco-frozen eco-function compare-endpoints compare-endpoints-bad
 
 # Patched copies of the sources
 # Both patches go onto copies of rtl/ and tb/ under the build folder, and the
@@ -148,6 +148,28 @@ eco-frozen: $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.gds
 # Function checks of the ECO's sources: lock, design, bench, mutants, coverage
 eco-function: $(ECO_SOURCES)/.applied
 	signoff run -j $(THREADS) $(CONFIG_eco) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco-function
+
+# Endpoint slacks of the frozen design and the ECO, each timed on its own
+# sign-off parasitics, with the endpoints grouped by how the patch reaches them
+COMPARE_OUT := $(ECO)/compare
+COMPARE_LAYOUTS = --frozen $(FROZEN_FLOW)/6_final.def $(addprefix $(BUILD)/signoff/frozen/parasitics/,SS.spef FF.spef) \
+  --eco $(ECO_FLOW)/6_final.def $(addprefix $(BUILD)/signoff/eco/parasitics/,SS.spef FF.spef)
+
+compare-endpoints:
+	$(PYTHON) scripts/compare_endpoints.py $(COMPARE_LAYOUTS) --reach $(ECO_FLOW)/reports/5_2_eco_reach.tsv --out $(COMPARE_OUT)
+
+# A reach table that names an endpoint's path as neither data nor clock,
+# which the script must refuse
+compare-endpoints-bad:
+	@mkdir -p $(COMPARE_OUT)
+	awk 'BEGIN { FS = OFS = "\t" } NR == 2 { $$2 = "elsewhere" } { print }' $(ECO_FLOW)/reports/5_2_eco_reach.tsv \
+	  > $(COMPARE_OUT)/bad_reach.tsv
+	@if $(PYTHON) scripts/compare_endpoints.py $(COMPARE_LAYOUTS) --reach $(COMPARE_OUT)/bad_reach.tsv \
+	  --out $(COMPARE_OUT)/bad > $(COMPARE_OUT)/bad.out 2>&1; then \
+	  echo "compare-endpoints-bad: the bad reach table passed"; exit 1; \
+	elif ! grep -q "cannot read" $(COMPARE_OUT)/bad.out; then \
+	  cat $(COMPARE_OUT)/bad.out; echo "compare-endpoints-bad: it failed for another reason"; exit 1; \
+	else echo "compare-endpoints-bad: the bad reach table failed as it must"; fi
 
 # Picture of the ECO layout: frozen cells in grey, the patch's cells and the
 # repair's buffers marked, each as a marker larger than the cell

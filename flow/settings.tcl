@@ -60,8 +60,9 @@ set power_layers {M8 M9}
 set scan_chains 16
 
 # Functional ECO
-# Touched paths are repaired to these slacks before routing. They lie under
-# the release's worst setup (13.4 ps) and hold (10.0 ps), so that no path that
-# the ECO leaves alone is repaired.
+# Paths through the patch are repaired to these slacks once the patch is
+# routed. They lie under the frozen design's worst setup (13.4 ps) and hold
+# (10.0 ps) on its own extraction, so an endpoint outside the patch's reach
+# that falls under either stops the stage.
 set eco_setup_margin 10
 set eco_hold_margin 5
