@@ -1320,7 +1320,7 @@ review cases. ``make eco-all`` takes these steps from a clean checkout:
 ``signoff/guwahati_sf_eco.toml`` judges the ECO with the same limits. Its
 frozen table starts from the frozen design's final DEF and keeps placement,
 pins, pin order, outline and ports, and its goals allow no frozen cell to
-move, go or change size, at most 400 added cells and at most 600 nets routed
+move, go or change size, at most 200 added cells and at most 400 nets routed
 again. ``make eco-equivalence`` proves the ECO netlist equal to the patched
 RTL with the project's two equivalence steps. The second pairs registers one
 to one, so it reads a copy of the ECO netlist without the frozen registers

@@ -26,17 +26,17 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch is held to 400 cells before routing, and the repair buffers only
-# the patch's own nets.
+# The patch has 135 cells. The repair may buffer only the patch's own nets,
+# and a repair that spread over the die (198 buffers in run S10) must fail.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 200
 
-# Every net that the patch or its repair touches is routed again, and the
-# router may also move the wires of a few neighbours.
+# The patch and its repair route about 290 nets again, those of the new and
+# resized cells and a few neighbours whose wires the router moves.
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 400
 
 [[mode]]
 name = "func"
