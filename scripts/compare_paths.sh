@@ -2,7 +2,7 @@
 # Setup paths into one endpoint in two sign-off runs, side by side
 #
 # Usage: scripts/compare_paths.sh OLD_RUN NEW_RUN ENDPOINT OUT_DIR
-#   OLD_RUN, NEW_RUN  sign-off run folders (build/signoff/full of each build)
+#   OLD_RUN, NEW_RUN  sign-off run folders (build/signoff/frozen or build/signoff/eco of each build)
 #   ENDPOINT          pin to time, such as 'u_result.out_data[118]$_DFFE_PP_/D'
 #   OUT_DIR           folder for each run's session script and report
 #

@@ -2,7 +2,7 @@
 """Map of the windows that the DRC deck of a sign-off run ran on.
 
 Usage:
-  drc_windows.py --drc build/signoff/full/drc --width 195.696 --height 157.68 [--columns 20 --rows 16]
+  drc_windows.py --drc build/signoff/eco/drc --width 195.696 --height 157.68 [--columns 20 --rows 16]
 
 Each window of the run is a GDS clip with a halo. The clip's box is taken as
 the largest layer box that is smaller than one and a half windows, and its centre names

@@ -2,8 +2,8 @@
 """Static IR drop at each macro.
 
 Usage:
-  macro_ir.py --ir build/signoff/full/ir --def build/flow/6_final.def --macro fakeram_256x64
-              --out build/signoff/full/macro_ir.csv [--rst doc/tables/macro_ir.rst --run "S3, commit efa0933"]
+  macro_ir.py --ir build/signoff/eco/ir --def build/flow/6_final.def --macro fakeram_256x64
+              --out build/signoff/eco/macro_ir.csv [--rst doc/tables/macro_ir.rst --run "S3, commit efa0933"]
 
 Reads the node voltages that the sign-off run wrote for each supply net
 (ir/VDD.voltage.csv and ir/VSS.voltage.csv) and gives, for every instance of

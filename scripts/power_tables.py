@@ -2,7 +2,7 @@
 """Power and supply bump tables of a sign-off run.
 
 Usage:
-  power_tables.py --report build/signoff/full/report.json --instances build/signoff/full/power/instances.tsv
+  power_tables.py --report build/signoff/eco/report.json --instances build/signoff/eco/power/instances.tsv
                   --config signoff/guwahati_sf.toml --run "S3, commit efa0933"
                   --power doc/tables/power.rst --bumps doc/tables/supply_bumps.rst
                   --drop doc/tables/rail_drop.rst

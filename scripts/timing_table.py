@@ -2,7 +2,7 @@
 """Clock arrival and slack table of a sign-off run.
 
 Usage:
-  timing_table.py --report build/signoff/full/report.json --run "S3, commit efa0933" --out doc/tables/timing.rst
+  timing_table.py --report build/signoff/eco/report.json --run "S3, commit efa0933" --out doc/tables/timing.rst
 
 Writes, for each corner of the functional mode, the mean clock arrival at
 the registers of both clocks, the largest distance of a core port register
