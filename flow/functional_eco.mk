@@ -12,8 +12,11 @@ ECO_BENCH_PATCH := eco/bench.patch
 ECO_CELL_LIMIT ?= 400
 
 # Frozen design that the ECO starts from
-FROZEN_FLOW := $(FLOW)
-FROZEN_SYNTH := $(SYNTH)
+# The paths are fixed, because the ECO's synthesis and equivalence run make
+# again with SYNTH and RTL_FILES naming the patched design.
+FROZEN_FLOW := $(BUILD)/flow
+FROZEN_SYNTH := $(BUILD)/synth
+FROZEN_RTL_FILES := $(shell sed -e 's/\/\/.*//' -e 's/#.*//' rtl/files.f 2>/dev/null | grep -v '^[[:space:]]*[-+]')
 FROZEN_OUTPUTS := $(FROZEN_FLOW)/6_final.odb $(FROZEN_FLOW)/6_final.def $(FROZEN_FLOW)/6_final.v \
   $(FROZEN_FLOW)/6_final.spef $(FROZEN_FLOW)/reports/scan_chains.json $(FROZEN_SYNTH)/$(DESIGN).v
 
@@ -31,7 +34,7 @@ TB_FILES := $(shell sed -e 's/\/\/.*//' -e 's/#.*//' tb/files.f 2>/dev/null | gr
 # Both patches go onto copies of rtl/ and tb/ under the build folder, and the
 # ECO's own design file names those copies.
 $(ECO)/sources.inputs: FORCE
-	@$(PYTHON) scripts/stage_inputs.py $@ rtl/files.f $(RTL_FILES) tb/files.f $(TB_FILES) design.json \
+	@$(PYTHON) scripts/stage_inputs.py $@ rtl/files.f $(FROZEN_RTL_FILES) tb/files.f $(TB_FILES) design.json \
 	  $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) flow/eco_design.py
 
 eco-sources: $(ECO_SOURCES)/.applied
