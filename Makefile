@@ -69,7 +69,12 @@ SYNTH_GUIDE ?=
 
 export PYTHON MACROS DESIGN PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS DONT_USE SDC RTL_FILES SYNTH_RTL_FILES SYNTH_GUIDE
 export FLOW_DIR := $(FLOW)
-export SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
+
+# Netlist that the layout flow takes
+# It is named apart from SYNTH, which the ECO's synthesis and equivalence steps
+# point at the patched design when they run make again.
+FLOW_NETLIST := $(BUILD)/synth/$(DESIGN).v
+export SYNTH_NETLIST := $(FLOW_NETLIST)
 
 # Implementation times the functional mode at the slow corner
 export SIGNOFF_MODE := func
@@ -103,7 +108,7 @@ $(FLOW)/%.inputs: $$(INPUTS_$$*) FORCE
 	@$(PYTHON) scripts/stage_inputs.py $@ $(INPUTS_$*) --word "$(SLOW_LIBS)" --word "$(DONT_USE)"
 
 LOAD := flow/settings.tcl flow/libraries.tcl $(SDC)
-INPUTS_2_1_floorplan := $(SYNTH)/$(DESIGN).v flow/2_1_floorplan.tcl flow/floorplan.py flow/layout_views.py $(LOAD) $(MACRO_LEFS)
+INPUTS_2_1_floorplan := $(FLOW_NETLIST) flow/2_1_floorplan.tcl flow/floorplan.py flow/layout_views.py $(LOAD) $(MACRO_LEFS)
 INPUTS_2_2_pins := $(FLOW)/2_1_floorplan.odb flow/2_2_pins.tcl flow/pins.py $(LOAD)
 INPUTS_2_3_pdn := $(FLOW)/2_2_pins.odb flow/2_3_pdn.tcl $(LOAD)
 INPUTS_2_4_scan_swap := $(FLOW)/2_3_pdn.odb flow/2_4_scan_swap.tcl $(LOAD)
@@ -119,7 +124,7 @@ synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOW)/2_1_floorplan.odb
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.inputs
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH)/$(DESIGN).v --top $(DESIGN) --settings flow/settings.tcl \
+	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --top $(DESIGN) --settings flow/settings.tcl \
 	  --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	  --outline $(FLOW)/2_1_outline.tcl --macros $(FLOW)/2_1_macros.tcl --json $(FLOW)/floorplan.json
 	$(call layout_step,flow/2_1_floorplan.tcl,$(FLOW)/logs/2_1_floorplan.log)
@@ -127,7 +132,7 @@ $(FLOW)/2_1_floorplan.odb: $(FLOW)/2_1_floorplan.inputs
 
 pins: $(FLOW)/2_2_pins.odb
 $(FLOW)/2_2_pins.odb: $(FLOW)/2_2_pins.inputs
-	$(PYTHON) flow/pins.py --netlist $(SYNTH)/$(DESIGN).v --top $(DESIGN) --settings flow/settings.tcl \
+	$(PYTHON) flow/pins.py --netlist $(FLOW_NETLIST) --top $(DESIGN) --settings flow/settings.tcl \
 	  --plan $(FLOW)/floorplan.json --tcl $(FLOW)/2_2_pins_plan.tcl --order $(FLOW)/pin_order.csv
 	$(call layout_step,flow/2_2_pins.tcl,$(FLOW)/logs/2_2_pins.log)
 	$(PYTHON) scripts/check_log.py $(FLOW)/logs/2_2_pins.log
