@@ -1,6 +1,11 @@
 include = "signoff/guwahati_sf.limits.toml"
 design = "design.json"
 
+# The timing audit times every endpoint in one session of about an hour. With
+# both levels' runs side by side it ran past its time-out of 60 minutes at a
+# patience of 3 (run S11), so each time-out is doubled.
+patience = 6
+
 [files]
 synth = "build/synth/guwahati_sf.v"
 def = "build/flow/6_final.def"
