@@ -360,7 +360,7 @@ signoff-frozen signoff-eco: signoff-%:
 # each names the run given here.
 # The unit count pairs the final layout with the released synthesis, whose
 # names its cells carry, and counts the functional ECO's patch apart.
-DOC_RUN ?= S10, release 1.2, commit 553d768
+DOC_RUN ?= S12, release 1.2.1, commit 774dc32
 TABLES := doc/tables
 
 doc-tables:

@@ -407,3 +407,28 @@ in this folder.
      - 70,629 final
      - as release 1.1
      - Release 1.2
+   * - S11
+     - 831e848 (frozen design of 63bf347, ECO of ``eco/``)
+     - GDS of both levels, whole sign-off with ``--record``; failed (frozen
+       level: timing audit time-out; ECO level: sign-off process ended for
+       memory)
+     - +21.1 (both levels, ECO from its endpoint comparison)
+     - 0.0
+     - +9.5
+     - none
+     - none beyond a stock block's
+     - 70,296 frozen, 70,431 ECO final
+     - as release 1.1
+     - Release 1.2.1
+   * - S12
+     - 774dc32 (frozen design of 63bf347, ECO of ``eco/``)
+     - GDS of both levels, whole sign-off with ``--record``; SIGNOFF PASS on
+       both levels (28 and 29 passed)
+     - +21.1 frozen, +21.1 ECO
+     - 0.0
+     - +9.5
+     - none
+     - none beyond a stock block's
+     - 70,296 frozen, 70,431 ECO final
+     - as release 1.1
+     - Release 1.2.1
