@@ -389,6 +389,18 @@ Paths that avoid the patch do not all keep their slack within 1 ps::
   those loads would keep them, but the patch is left as the difference wrote
   it, and this is listed as a weakness.
 
+Hand-off views
+--------------
+
+``make handoff LEVEL=eco KEEP_FINAL=1`` on S12's build wrote every view and
+read each back (14 minutes). The netlists hold 70,441 instances without taps,
+fill and decap and 450,785 with them, and the timing models give the sign-off
+run's slacks again at each corner and mode (setup +21.12 ps and hold +9.50 ps
+in the functional mode). The abstract LEF and the pin file equal those of
+releases 1.1 (run S8) and 1.2 (run S10) byte for byte::
+
+    handoff-check: every view read back
+
 Random compare points
 ---------------------
 
@@ -477,11 +489,6 @@ What was not checked
 * The release run S13 had not ended when this record was written, so the
   release bars (nothing open, the main figures within 2% of S12's record)
   are not yet shown on release 1.2.1.
-* The hand-off views of release 1.2.1 (``make handoff LEVEL=eco``) were not
-  built or read back on S12's build. The ECO's final layout differs from
-  release 1.2's, so its GDS, netlists, SPEF and Liberty differ too; the LEF
-  and pin file are expected to equal release 1.1's, as the frozen check
-  keeps pins and outline, but that was not compared.
 * The endpoint comparison counts how many endpoints moved and names causes
   for the groups, from nets' capacitances read on a few of them; it does not
   trace every moved endpoint.

@@ -71,14 +71,14 @@ functional ECO procedure is in "Guwahati-SF specification"
 ## What is closed and what is open
 
 Closed: the specification and its review, the protocol and reference models,
-the RTL and testbench, the flow from synthesis to GDS, the functional ECO and
-every target above. signoff/pending is empty.
+the RTL and testbench, the flow from synthesis to GDS, the functional ECO, the
+hand-off views of 1.2.1 with their read-back (on S12's build; the LEF and pin
+file equal those of 1.1 and 1.2) and every target above. signoff/pending is
+empty.
 
 Open:
 - The release run S13 of 1.2.1, with the release bars, had not ended when
   this was written.
-- The hand-off views of 1.2.1 (`make handoff LEVEL=eco`) have not been built
-  and read back yet; those of release 1.2 were.
 
 These weaknesses are listed with their causes in [tb/README.rst](tb/README.rst)
 and the run records:
