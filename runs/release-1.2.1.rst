@@ -38,7 +38,7 @@ at the end.
    * - S13
      - bcd4a6f
      - ``--release``
-     - running when this record was written
+     - SIGNOFF PASS on both levels with the release bars, 137 minutes
 
 Verdicts
 --------
@@ -79,9 +79,12 @@ the ECO's build, which reached its GDS 25 minutes later, then the ECO's
 sign-off run (92 minutes, its timing audit the last check to end), and 7 for
 the scripts and the endpoint comparison.
 
-The release run S13 runs ``make signoff SIGNOFF_FLAGS=--release`` on commit
-bcd4a6f, which adds S12's ``runs/signoff.csv`` to 774dc32. It had not ended
-when this record was written.
+The release run S13, ``make signoff SIGNOFF_FLAGS=--release`` on commit
+bcd4a6f, which adds S12's ``runs/signoff.csv`` to 774dc32, ended in 137
+minutes with these verdict lines::
+
+    SIGNOFF PASS guwahati_sf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guwahati_sf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Record run S11
 --------------
@@ -486,9 +489,6 @@ machine.
 What was not checked
 --------------------
 
-* The release run S13 had not ended when this record was written, so the
-  release bars (nothing open, the main figures within 2% of S12's record)
-  are not yet shown on release 1.2.1.
 * The endpoint comparison counts how many endpoints moved and names causes
   for the groups, from nets' capacitances read on a few of them; it does not
   trace every moved endpoint.

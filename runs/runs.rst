@@ -432,3 +432,15 @@ in this folder.
      - 70,296 frozen, 70,431 ECO final
      - as release 1.1
      - Release 1.2.1
+   * - S13
+     - bcd4a6f (S12's commit with its record)
+     - GDS of both levels, whole sign-off with the release bars; SIGNOFF PASS
+       on both levels, release 1.2.1
+     - +21.1 frozen, +21.1 ECO
+     - 0.0
+     - +9.5
+     - none
+     - none beyond a stock block's
+     - 70,296 frozen, 70,431 ECO final
+     - as release 1.1
+     - Release 1.2.1

@@ -29,8 +29,9 @@ folder and an empty home folder, built both levels and ended with
 `SIGNOFF PASS guwahati_sf: 28 passed` for the frozen design and
 `SIGNOFF PASS guwahati_sf_eco: 29 passed` for the ECO, and every project
 script passed on both. The release run S13 (`SIGNOFF_FLAGS=--release` on
-commit bcd4a6f, which adds S12's record to 774dc32) had not ended when this
-was written. The figures are the ECO's from run S12 unless the row says
+commit bcd4a6f, which adds S12's record to 774dc32) then ended with
+`SIGNOFF PASS guwahati_sf: 29 passed` and `SIGNOFF PASS guwahati_sf_eco: 30 passed` with the release bars, nothing open and
+the main figures within 2% of S12's record. The figures are the ECO's from run S12 unless the row says
 otherwise.
 
 | Target | Specification | Measured | Run |
@@ -57,7 +58,7 @@ otherwise.
 
 | Release | Commit | State | Record |
 |---|---|---|---|
-| 1.2.1 | bcd4a6f | signed off by the record run S12 on both levels, the release for hand-off; the release run S13 had not ended when this was written; the function of 1.2, made as an ECO patch in `eco/` on the frozen design that `rtl/` builds | [runs/release-1.2.1.rst](runs/release-1.2.1.rst) |
+| 1.2.1 | bcd4a6f | signed off, the release for hand-off: record run S12 and release run S13 with the release bars, SIGNOFF PASS on both levels; the function of 1.2, made as an ECO patch in `eco/` on the frozen design that `rtl/` builds | [runs/release-1.2.1.rst](runs/release-1.2.1.rst) |
 | 1.2 | 553d768 | signed off, superseded by 1.2.1: release run S10; the ECO's repair spread over the die, and the frozen design was rebuilt from git history | [runs/release-1.2.rst](runs/release-1.2.rst) |
 | 1.1 | 63bf347 | signed off, superseded: release run S8; the frozen design of 1.2.1, which builds it byte for byte | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.0 | 9695a4c | superseded, not signed off (run S5 failed the mutation check) | [runs/release-1.0.rst](runs/release-1.0.rst) |
@@ -76,11 +77,7 @@ hand-off views of 1.2.1 with their read-back (on S12's build; the LEF and pin
 file equal those of 1.1 and 1.2) and every target above. signoff/pending is
 empty.
 
-Open:
-- The release run S13 of 1.2.1, with the release bars, had not ended when
-  this was written.
-
-These weaknesses are listed with their causes in [tb/README.rst](tb/README.rst)
+Open: nothing blocks hand-off. These weaknesses are listed with their causes in [tb/README.rst](tb/README.rst)
 and the run records:
 - Five mutants survive (21, 28, 30, 92 and 102 of the draw), each with the
   reason why no port-level test catches it.
