@@ -578,8 +578,10 @@ module gsf_bank
 
     end else if (d_region.error) begin
 
+      // A replay drops its recall's effect here, as the pass changes nothing
       o_ue        = 1'b1;
       o_ue_region = 1'b1;
+      o_write     = 1'b0;
 
     end else if (error_any) begin
 

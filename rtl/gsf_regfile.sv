@@ -18,6 +18,7 @@ module gsf_regfile (
 
   input  logic        init_done,
   input  logic        ue_event,
+  input  logic        ue_second,
   input  logic [1:0]  ue_bank,
   input  logic [7:0]  ue_set,
   input  logic [1:0]  ue_way,
@@ -29,7 +30,8 @@ module gsf_regfile (
   input  logic        retry_event,
   output logic [3:0]  host_enable,
   output logic        merge_enable,
-  output logic        inject_parity
+  output logic        inject_parity,
+  output logic        inject_region_parity
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4753_4601;
@@ -119,25 +121,32 @@ module gsf_regfile (
       host_enable <= 4'hF;
       merge_enable <= 1'b1;
       inject_parity <= 1'b0;
+      inject_region_parity <= 1'b0;
     end else begin
       if (write_control) begin
         host_enable <= request_data[3:0];
         merge_enable <= request_data[4];
       end
       inject_parity <= write_control && request_data[5];
+      inject_region_parity <= write_control && request_data[6];
     end
   end
 
-  // Keep the first uncorrectable error
+  // Keep the first uncorrectable error, with no bank or way for a region entry
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ue_log_valid <= 1'b0;
       ue_log <= 13'd0;
     end else if (ue_event && !ue_log_valid) begin
       ue_log_valid <= 1'b1;
-      ue_log <= {ue_region, ue_way, ue_bank, ue_set};
+      ue_log <= {ue_region, ue_region ? 4'd0 : {ue_way, ue_bank}, ue_set};
     end
   end
+
+  // Add both errors of a cycle, stopping at the top
+  logic [32:0] ue_sum;
+
+  assign ue_sum = {1'b0, ue_count} + 33'(ue_event) + 33'(ue_second);
 
   // Event counters, the error counters saturating
   always_ff @(posedge clk) begin
@@ -149,7 +158,7 @@ module gsf_regfile (
       split_count <= 32'd0;
       retry_count <= 32'd0;
     end else begin
-      ue_count <= ue_count + 32'(ue_event && !(&ue_count));
+      ue_count <= ue_sum[32] ? 32'hFFFF_FFFF : ue_sum[31:0];
       drop_count <= drop_count + 32'(drop_event && !(&drop_count));
       recall_count <= recall_count + 32'(recall_event);
       merge_count <= merge_count + 32'(merge_event);

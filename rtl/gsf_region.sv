@@ -8,6 +8,7 @@ module gsf_region
   input  logic             init_busy,
   input  logic [7:0]       init_row,
   input  logic             merge_enable,
+  input  logic             inject_region_parity,
 
   input  logic [1:0]       mirror_read,
   input  logic [1:0][26:0] mirror_sector,
@@ -85,13 +86,25 @@ module gsf_region
   logic [63:0] mirror_wdata;
   logic [7:0]  write_addr;
 
-  // An emptied entry is written as zero
+  // Arm the parity injection until the next entry write
+  logic inject_region_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inject_region_pending <= 1'b0;
+    end else begin
+      inject_region_pending <= inject_region_parity | (inject_region_pending & ~mirror_write);
+    end
+  end
+
+  // An emptied entry is written as zero, and an armed error inverts its parity
   always_comb begin
     write_word = '0;
     if (bitmap != 16'd0) begin
       write_word[34:0]  = {state_e, owner, bitmap, target[26:12], 1'b1};
       write_word[36:35] = region_parity(write_word[34:0]);
     end
+    write_word[36:35] = write_word[36:35] ^ {2{inject_region_pending}};
   end
 
   assign read_addr[0] = read_request[0][11:4];
@@ -320,5 +333,20 @@ module gsf_region
       end
     end
   end
+
+  // Judge nothing before the first reset has acted
+  // Registers start at any value until the core reset first acts, 2 to 3
+  // cycles after rst_n falls. The flag's start value holds in simulation
+  // alone, and synthesis removes the flag, which drives only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Init never takes an injected error, because a CONTROL write waits for init to end
+  no_injection_in_init: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen) !(init_busy & inject_region_pending));
 
 endmodule

@@ -17,6 +17,7 @@ module gsf_ring (
 
   input  logic        init_done,
   input  logic        ue_event,
+  input  logic        ue_second,
   input  logic [1:0]  ue_bank,
   input  logic [7:0]  ue_set,
   input  logic [1:0]  ue_way,
@@ -29,6 +30,7 @@ module gsf_ring (
   output logic [3:0]  host_enable,
   output logic        merge_enable,
   output logic        inject_parity,
+  output logic        inject_region_parity,
   output logic [1:0]  epoch
 );
 
@@ -78,6 +80,7 @@ module gsf_ring (
     .core_resets     (core_resets),
     .init_done       (init_done),
     .ue_event        (ue_event),
+    .ue_second       (ue_second),
     .ue_bank         (ue_bank),
     .ue_set          (ue_set),
     .ue_way          (ue_way),
@@ -89,7 +92,8 @@ module gsf_ring (
     .retry_event     (retry_event),
     .host_enable     (host_enable),
     .merge_enable    (merge_enable),
-    .inject_parity   (inject_parity)
+    .inject_parity   (inject_parity),
+    .inject_region_parity (inject_region_parity)
   );
 
   // The count changes only while the core is held in reset, so the core can

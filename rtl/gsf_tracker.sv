@@ -32,6 +32,7 @@ module gsf_tracker
   input  logic [3:0]           bank_ue_region,
   input  logic [3:0]           bank_retry,
   output logic                 ue_event,
+  output logic                 ue_second,
   output logic [1:0]           ue_bank,
   output logic [7:0]           ue_set,
   output logic [1:0]           ue_way,
@@ -163,8 +164,7 @@ module gsf_tracker
     end
   end
 
-  // Error and retry events, one a cycle
-  logic [1:0] ue_backlog;
+  // Error events, up to two a cycle, and retry events
   logic [2:0] ue_found;
   logic [1:0] ue_first;
 
@@ -182,11 +182,11 @@ module gsf_tracker
   always_ff @(posedge clk) begin
     if (reset) begin
       ue_event    <= 1'b0;
-      ue_backlog  <= 2'd0;
+      ue_second   <= 1'b0;
       retry_event <= 1'b0;
     end else begin
-      ue_event    <= (ue_found != 3'd0) | (ue_backlog != 2'd0);
-      ue_backlog  <= ue_backlog + 2'(ue_found) - 2'((ue_found != 3'd0) | (ue_backlog != 2'd0));
+      ue_event    <= ue_found != 3'd0;
+      ue_second   <= ue_found >= 3'd2;
       retry_event <= |bank_retry;
     end
   end
@@ -199,5 +199,20 @@ module gsf_tracker
       ue_region <= bank_ue_region[ue_first];
     end
   end
+
+  // Judge nothing before the first reset has acted
+  // Registers start at any value until the core reset first acts, 2 to 3
+  // cycles after rst_n falls. The flag's start value holds in simulation
+  // alone, and synthesis removes the flag, which drives only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // At most two passes a cycle check parity, one from each mirror
+  at_most_two_errors: assert property (@(posedge clk) disable iff ((reset !== 1'b0) | ~reset_seen) ue_found <= 3'd2);
 
 endmodule

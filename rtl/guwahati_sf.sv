@@ -89,8 +89,10 @@ module guwahati_sf
   logic [3:0] host_enable;
   logic       merge_enable;
   logic       inject_parity;
+  logic       inject_region_parity;
   logic [1:0] epoch;
   logic       ue_event;
+  logic       ue_second;
   logic [1:0] ue_bank;
   logic [7:0] ue_set;
   logic [1:0] ue_way;
@@ -116,6 +118,7 @@ module guwahati_sf
     .ring_out_data   (ring_out_data),
     .init_done       (init_done),
     .ue_event        (ue_event),
+    .ue_second       (ue_second),
     .ue_bank         (ue_bank),
     .ue_set          (ue_set),
     .ue_way          (ue_way),
@@ -128,6 +131,7 @@ module guwahati_sf
     .host_enable     (host_enable),
     .merge_enable    (merge_enable),
     .inject_parity   (inject_parity),
+    .inject_region_parity (inject_region_parity),
     .epoch           (epoch)
   );
 
@@ -351,6 +355,7 @@ module guwahati_sf
     .bank_ue_region (bank_ue_region),
     .bank_retry     (bank_retry),
     .ue_event       (ue_event),
+    .ue_second      (ue_second),
     .ue_bank        (ue_bank),
     .ue_set         (ue_set),
     .ue_way         (ue_way),
@@ -382,6 +387,7 @@ module guwahati_sf
     .init_busy       (init_busy),
     .init_row        (init_row),
     .merge_enable    (merge_enable),
+    .inject_region_parity (inject_region_parity),
     .mirror_read     (mirror_read),
     .mirror_sector   (mirror_sector),
     .region_result   (region_result),
