@@ -9,26 +9,12 @@ BUILD := build
 VIEWS := $(BUILD)/views
 SYNTH := $(BUILD)/synth
 FLOW := $(BUILD)/flow
-ECO := $(BUILD)/eco
 
-# Levels of sign-off
-# The frozen design is built from rtl/ by the flow, and its functional ECO from
-# that design's routed database with the patches of eco/. Sign-off, the hand-off
-# views and the project's scripts take the level that LEVEL names, each with
-# its own configuration, final layout and sign-off folder.
-LEVEL ?= frozen
-CONFIG_frozen := signoff/$(DESIGN).toml
-CONFIG_eco := signoff/$(DESIGN)_eco.toml
-FINAL_FLOW_frozen := $(FLOW)
-FINAL_FLOW_eco := $(ECO)/flow
-RTL_ROOT_frozen := .
-RTL_ROOT_eco := $(ECO)/src
-CONFIG := $(CONFIG_$(LEVEL))
-FINAL_FLOW := $(FINAL_FLOW_$(LEVEL))
-RTL_ROOT := $(RTL_ROOT_$(LEVEL))
-ifeq ($(CONFIG),)
-$(error LEVEL must be frozen or eco, not $(LEVEL))
-endif
+# Configuration, final layout and RTL that sign-off, the hand-off views and
+# the project's scripts take
+CONFIG := signoff/$(DESIGN).toml
+FINAL_FLOW := $(FLOW)
+RTL_ROOT := .
 
 SDC := constraints/$(DESIGN).sdc
 
@@ -71,8 +57,6 @@ export PYTHON MACROS DESIGN PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS S
 export FLOW_DIR := $(FLOW)
 
 # Netlist that the layout flow takes
-# It is named apart from SYNTH, which the ECO's synthesis and equivalence steps
-# point at the patched design when they run make again.
 FLOW_NETLIST := $(BUILD)/synth/$(DESIGN).v
 export SYNTH_NETLIST := $(FLOW_NETLIST)
 
@@ -255,7 +239,7 @@ ci-flow: $(FLOW)/3_2_scan_stitch.odb check-withdrawn
 ci-equivalence: equivalence
 
 ci-early: $(FLOW)/3_2_scan_stitch.def
-	signoff run -j $(THREADS) $(CONFIG_frozen) --early $(FLOW)/3_2_scan_stitch.def --out $(BUILD)/signoff-early
+	signoff run -j $(THREADS) $(CONFIG) --early $(FLOW)/3_2_scan_stitch.def --out $(BUILD)/signoff-early
 
 ci-floorplan: $(FLOW)/3_2_scan_stitch.odb check-floorplan
 
@@ -274,7 +258,7 @@ assert-gate:
 	scripts/assert_gate.sh
 
 signoff-design:
-	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-function-$(LEVEL)
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-function
 
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH)
@@ -289,13 +273,9 @@ timing-report:
 # Back end, from the clock tree to the hand-off views
 include flow/backend.mk
 
-# Functional ECO on the released layout
-include flow/functional_eco.mk
-
 # Four-state reset check and scan shift
-# Both take the level's own RTL and final netlist.
-xcheck: $(if $(filter eco,$(LEVEL)),$(ECO)/src/.applied)
-	XCHECK_ROOT=$(RTL_ROOT) XCHECK_OUT=$(BUILD)/xcheck/$(LEVEL) tools/xcheck.sh
+xcheck:
+	XCHECK_ROOT=$(RTL_ROOT) XCHECK_OUT=$(BUILD)/xcheck tools/xcheck.sh
 
 xcheck-bad:
 	@mkdir -p $(BUILD)/xcheck
@@ -305,7 +285,7 @@ xcheck-bad:
 	  else echo "xcheck-bad: $$fault failed as it must"; fi; done
 
 SCAN_NETLIST ?= $(FINAL_FLOW)/6_final.v
-SCAN_OUT := $(BUILD)/scan/$(LEVEL)
+SCAN_OUT := $(BUILD)/scan
 scan-shift: $(SCAN_NETLIST)
 	SCAN_OUT=$(SCAN_OUT) tools/scan_shift.sh $(SCAN_NETLIST)
 
@@ -338,28 +318,17 @@ latency-histogram-bad:
 # Own scripts beside the sign-off run
 SIGNOFF_SCRIPTS += xcheck scan-shift
 
-# Whole sign-off of both levels, from a clean checkout to GDS
-# The frozen design is built first, because the ECO starts from its routed
-# database. The two sign-off runs then go side by side, each with its scripts,
-# and the output of each shows once it ends.
+# Whole sign-off, from a clean checkout to GDS
 # The scripts added here join the list that the back-end include started.
 signoff-scripts: $(SIGNOFF_SCRIPTS)
-# The endpoint comparison of the two layouts follows, on both runs' parasitics.
 signoff:
-	$(MAKE) --no-print-directory LEVEL=frozen $(FLOW)/6_final.def $(FLOW)/6_final.gds $(FLOW)/6_final.spef
-	@status=0; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-frozen signoff-eco || status=1; \
-	$(MAKE) --no-print-directory compare-endpoints || status=1; \
-	echo "signoff: both levels, exit $$status"; exit $$status
-
-signoff-frozen signoff-eco: signoff-%:
-	$(MAKE) --no-print-directory LEVEL=$* signoff-full
+	$(MAKE) --no-print-directory signoff-full
 
 # Tables of the documents
 # They are read from the final layout and the sign-off run as they stand, and
 # each names the run given here.
-# The unit count pairs the final layout with the released synthesis, whose
-# names its cells carry, and counts the functional ECO's patch apart.
+# The unit count pairs the final layout with the synthesis, whose names its
+# cells carry.
 DOC_RUN ?= S12, release 1.2.1, commit 774dc32
 TABLES := doc/tables
 
@@ -373,8 +342,8 @@ doc-tables:
 	  --config $(CONFIG) --run "$(DOC_RUN)" --power $(TABLES)/power.rst --bumps $(TABLES)/supply_bumps.rst \
 	  --drop $(TABLES)/rail_drop.rst
 	$(PYTHON) scripts/timing_table.py --report $(SIGNOFF_OUT)/report.json --run "$(DOC_RUN)" --out $(TABLES)/timing.rst
-	$(PYTHON) scripts/unit_cells.py --synth $(FROZEN_SYNTH)/$(DESIGN).v --final $(FINAL_FLOW)/6_final.v \
-	  $(if $(filter eco,$(LEVEL)),--patch $(ECO_PATCH)) --run "$(DOC_RUN)" --out $(TABLES)/unit_cells.rst
+	$(PYTHON) scripts/unit_cells.py --synth $(SYNTH)/$(DESIGN).v --final $(FINAL_FLOW)/6_final.v \
+	  --run "$(DOC_RUN)" --out $(TABLES)/unit_cells.rst
 	$(PYTHON) scripts/latency_histogram.py --log "$(SIGNOFF_OUT)/bench/run.test=workload.log" --fold 16 \
 	  --run "$(DOC_RUN)" --rst $(TABLES)/latency_histogram.rst
 
@@ -416,8 +385,8 @@ doc-tables-bad:
 	  cat $(BUILD)/doc/bad_timing.out; echo "doc-tables-bad: the timing report failed for another reason"; exit 1; \
 	else echo "doc-tables-bad: the report without the fast corner's slack failed as it must"; fi
 
-# Frozen design's GDS against an earlier build of it, dates aside
-# GDS_REFERENCE names the other file, such as the GDS of release 1.1's run.
+# Final GDS against an earlier build of it, dates aside
+# GDS_REFERENCE names the other file, such as the GDS of a release run.
 GDS_REFERENCE ?=
 gds-equal: $(FLOW)/6_final.gds
 	$(PYTHON) scripts/gds_equal.py $(FLOW)/6_final.gds $(GDS_REFERENCE)
@@ -434,4 +403,4 @@ gds-equal-bad: $(FLOW)/6_final.gds
 ci:
 	scripts/ci.sh
 
-.PHONY: doc-tables doc-tables-bad unit-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff signoff-frozen signoff-eco gds-equal gds-equal-bad ci
+.PHONY: doc-tables doc-tables-bad unit-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad latency-histogram latency-histogram-bad signoff gds-equal gds-equal-bad ci

@@ -4,8 +4,8 @@ include tools/backend.mk
 
 REPORTS := $(FLOW)/reports
 FINAL_REPORTS := $(FINAL_FLOW)/reports
-HANDOFF := $(BUILD)/handoff/$(LEVEL)
-SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
@@ -76,7 +76,6 @@ $(FLOW)/6_final.gds: $(FLOW)/6_gds.inputs
 
 # Layout pictures
 # The picture shows macros and cells by unit, the routed view every signal layer.
-# Both draw the final layout of the level.
 PICTURE_TITLE ?=
 picture: $(FINAL_FLOW)/6_final_units.png
 $(FINAL_FLOW)/units_picture.inputs: $(FINAL_FLOW)/6_final.def FORCE
@@ -162,12 +161,12 @@ signoff-full: $(FINAL_FLOW)/6_final.def $(FINAL_FLOW)/6_final.gds
 	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
-	echo "signoff-full: $(LEVEL) exit $$status"; exit $$status
+	echo "signoff-full: exit $$status"; exit $$status
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 
 # Slack run between layouts and its worst paths
-SLACK_OUT := $(BUILD)/signoff-slack-$(LEVEL)
+SLACK_OUT := $(BUILD)/signoff-slack
 signoff-slack: $(FINAL_FLOW)/6_final.def $(FINAL_FLOW)/6_final.gds
 	signoff run -j 6 $(CONFIG) --only slack,electrical --out $(SLACK_OUT)
 

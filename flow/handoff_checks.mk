@@ -1,6 +1,6 @@
 # Read-back of the hand-off views
 
-CHECKS := $(BUILD)/handoff-checks/$(LEVEL)
+CHECKS := $(BUILD)/handoff-checks
 OPEN_ROAD := openroad -no_init -no_splash -exit
 OPEN_STA := sta -no_init -no_splash -exit
 PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*

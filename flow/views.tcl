@@ -13,7 +13,6 @@ foreach lib $libraries {
 }
 
 # Read the final layout that sign-off judged
-# The make rule names it: the functional ECO's layout, not the release rebuild.
 read_db $::env(VIEW_DB)
 
 # Read the parasitics that sign-off timed at this corner

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
 JOBS="${JOBS:-4}"
-steps=13
+steps=10
 logs=build/ci
 results="$logs/steps.tsv"
 mkdir -p "$logs"
@@ -32,19 +32,10 @@ step() {
   fi
 }
 
-# Function checks of the frozen design
-function_frozen() {
+# Function checks of the design
+function_checks() {
   step signoff-function signoff run -j "${JOBS}" signoff/guwahati_sf.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
-}
-
-# Function checks of the ECO's patched sources
-function_eco() {
-  step eco-sources make eco-sources || return 1
-  step eco-xcheck make xcheck LEVEL=eco &
-  step eco-function signoff run -j "${JOBS}" signoff/guwahati_sf_eco.toml \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco-function
-  wait
 }
 
 # Flow through global placement and the checks on its result
@@ -61,16 +52,15 @@ flow() {
 quick() {
   step model-tests python3 -m pytest -q model
   step model-cases python3 model/gen_cases.py --check
-  step xcheck make xcheck LEVEL=frozen
+  step xcheck make xcheck
   step bad-inputs make -s check-withdrawn-bad check-log-bad count-cells-bad count-cells-estimate-bad \
     latency-histogram-bad route-gate-bad worst-paths-bad unit-cells-bad doc-tables-bad xcheck-bad
 }
 
-# Run the four groups side by side
-# The function checks take four jobs each and the flow up to eight threads.
+# Run the three groups side by side
+# The function checks take four jobs and the flow up to eight threads.
 start=$(date +%s)
-function_frozen &
-function_eco &
+function_checks &
 flow &
 quick &
 wait
