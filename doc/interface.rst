@@ -1190,6 +1190,11 @@ acknowledged it by a request and acknowledge between the domains. The ring
 node therefore sees and counts every core reset, and it changes the epoch
 only while the core is held.
 
+Two resets act apart when ``rst_n`` falls at least 1 ``ring_clk`` cycle after
+``ring_rst_n`` has risen, or when ``ring_rst_n`` falls at least 3 ``ring_clk``
+cycles after ``rst_n`` has risen. Resets closer than that, or overlapping, may
+act as both together.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36

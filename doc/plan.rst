@@ -672,6 +672,35 @@ the epoch are cleared only when both resets are active together.
      - covers the slower clock, and lets the two resets overlap in the ring
        domain so that CORE_RESETS is cleared
 
+The ring node clears CORE_RESETS instead of counting when it sees its own
+synchronized reset and the synchronized core reset request high in the same
+``ring_clk`` cycle, so two resets act as both together when those two
+overlap. Each gsf_sync shows its input from the second ``ring_clk`` edge after
+the input arrives (the third when its first stage resolves late), so inputs
+that arrive in one order are shown in that order. The spacing that the
+interface gives for two resets to act apart therefore covers what happens
+ahead of the synchronizers, with the bounds of one period on each reset input
+and on each crossing (Clocks and crossings):
+
+* Core reset first. ``u_reset`` raises the request at most 3 ``clk`` cycles
+  after ``rst_n`` arrives, and the request reaches the ring node's gsf_sync
+  within one more ``clk`` period. With the input bound and the minimum pulse
+  of 4 ``clk`` cycles, that is at most 1 ``clk`` cycle after ``rst_n`` rises.
+  The acknowledge returns and the request falls within 5 ``clk`` cycles
+  (5.6 ns) of the node showing it, which is inside one ``ring_clk`` period,
+  so the node shows the request for exactly 2 ``ring_clk`` cycles. The ring
+  reset overlaps it only when it arrives at most 2 ``ring_clk`` cycles after
+  the request, which is at most 2 ``ring_clk`` plus 1 ``clk`` cycles
+  (21.1 ns) after ``rst_n`` rises. A longer pulse ends its handshake sooner
+  after the rise. The interface asks for 3 ``ring_clk`` cycles (30 ns), which
+  leaves 8.9 ns.
+* Ring reset first. The node shows the ring reset until the second edge after
+  the rise of ``ring_rst_n`` arrives, and that input may arrive a whole
+  ``ring_clk`` period late. The request arrives no sooner than 2 ``clk``
+  cycles after ``rst_n`` falls, so the two cannot overlap when ``rst_n`` falls
+  at least 1 ``ring_clk`` less 2 ``clk`` cycles (7.8 ns) after ``ring_rst_n``
+  rises. The interface asks for 1 ``ring_clk`` cycle, which leaves 2.2 ns.
+
 What every port shows during and after each reset is tabled in
 "Guwahati-SF interface", section "Resets".
 
