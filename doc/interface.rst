@@ -509,9 +509,13 @@ checks run in this order:
    result wherever the tables would park it, start a recall or evict a
    valid victim (see Recall queue credit in Order where requests meet).
 
-Every BISnp goes only to hosts whose enable bit is set. A disabled host in a
-sharer vector is removed as if it had answered. Clear a host's enable bit only
-when that host holds no line of the channel.
+Every BISnp goes only to hosts whose enable bit is set when its recall is
+decided. A disabled host in a sharer vector is removed as if it had answered.
+When every host that a row names is disabled, the request still parks and
+replays at once, with parked set and recalled clear. A recall still sends its
+BISnps to a host disabled after the recall was decided, and it waits for that
+host's BIRsp. Clear a host's enable bit only when that host holds no line of
+the channel.
 
 Sector tracked by a bank entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -670,7 +674,9 @@ Recall effects
 
 When every BIRsp of a recall is in, the parked request replays. The decide
 stage first applies the snoop's effect, only where it still lowers the state,
-and then decides normally, which finds no conflict. A replay that finds a
+and then decides normally, which finds no conflict. When the effect leaves
+every line in I, the entry is freed, and a replay that then allocates the
+sector writes it back into the way it held. A replay that finds a
 parity error, in its set or in its region entry, applies no effect. The
 entry then keeps hosts that may have dropped the line, which only
 over-approximates.
