@@ -702,13 +702,15 @@ hold for the sector concerned. The system must treat it as fatal for that
 sector. A non-release pass that finds a parity error in a way of its set
 invalidates that way and sends BISNP_INV_BLK for the sector rebuilt from the
 way as read to every enabled host, from the pass's own recall queue entry. A
-release has no entry, so it leaves the way as it is and only reports the
-error. A parity error in the region entry is checked first and changes
-nothing, also for a replay (see Recall effects). In every case the result has
-the uncorrectable error flag and grant 0, nothing else changes, UE_COUNT is
-incremented and UE_LOG records the first error since the core reset. When
-several ways are bad, the lowest-numbered is handled and the others are found
-by later passes.
+way whose four lines are in I holds a zero tag and sharer vector, so its
+sector is rebuilt with bank tag 0. A release has no entry, so it leaves the
+way as it is and only reports the error. So does a host request that issued
+without a recall queue entry. A parity error in the region entry is checked
+first and changes nothing, also for a replay (see Recall effects). In every
+case the result has the uncorrectable error flag and grant 0, nothing else
+changes, UE_COUNT is incremented and UE_LOG records the first error since the
+core reset. When several ways are bad, the lowest-numbered is handled and the
+others are found by later passes.
 
 A request reads the region entry of its region index, and the parity check
 covers the whole entry, valid or not, before the tag and bitmap are compared.
