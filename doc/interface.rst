@@ -442,9 +442,9 @@ data[15:0].
      - 0 read request, 1 write request, 2 response, 3 reserved
 
 A request with hop count 0 is taken by this node, performed on the register
-file, and replaced in the chain by a response frame with kind 2 and the same
-address. A successful read returns the register. A write, and every error
-response, returns the data of the request frame. A request with
+file, and replaced in the chain by a response frame with kind 2, hop count 0
+and the same address. A successful read returns the register. A write, and
+every error response, returns the data of the request frame. A request with
 hop count n > 0 is forwarded with n - 1. Responses and kind 3 are forwarded
 unchanged. Frames leave in the order in which they arrived, whole, and never
 interleaved.
@@ -1083,7 +1083,8 @@ keeps.
    * - 0x06
      - RECALL_COUNT
      - RO, wrapping
-     - Recall queue allocations that sent at least one BISnp
+     - Recalls that sent at least one BISnp. A replay's parity recall from
+       its own entry counts as a recall of its own.
    * - 0x07
      - MERGE_COUNT
      - RO, wrapping
@@ -1234,6 +1235,8 @@ no earlier than 258 ``clk`` cycles after ``rst_n`` rises and no later than 262
 be accepted in that cycle. CONTROL returns to its reset value with both
 injection fields disarmed, UE_COUNT, UE_LOG and the counters in the core
 clear, CORE_RESETS is incremented, STATUS[1] is set and the epoch advances.
+A ``rst_n`` pulse that falls before a core reset has ended joins it, and
+CORE_RESETS counts the two once or twice.
 
 A core reset is part of the system's reset of this channel's coherence. The
 hosts must drop every line of the channel, because the filter no longer knows
