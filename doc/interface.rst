@@ -830,7 +830,7 @@ Result flags
      - 0
    * - Waited for its own recall
      - per table
-     - 1
+     - 1 (0 when every host that its row names is disabled)
      - 1
      - 0
      - 0
