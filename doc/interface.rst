@@ -347,8 +347,8 @@ Result (``res0_data``, ``res1_data``)
      - The request waited in the recall queue at least once
    * - [95]
      - retry
-     - The host request was not performed, and the memory controller makes no
-       access for it
+     - The host request was not performed, for one of the causes in Result
+       flags
 
 Only RD_S and RD_E receive a grant of S or E. A result with an error flag or
 the retry flag always has grant 0. A request with an address or opcode error
@@ -499,7 +499,12 @@ checks run in this order:
 1. An address or opcode error gives its flag and nothing else. The request
    still takes a slot in the bank that its address hashes to.
 2. A request from a host whose bit in CONTROL.host_enable is clear gets grant
-   0 and changes nothing.
+   0 and the retry flag, and it changes nothing. It sends no BISnp and writes
+   no bank entry. The memory controller makes no access for a retry (see
+   Contracts), so such an access is never performed without the recall that
+   coherence needs. A request parked before its host was disabled follows this
+   check at its replay. Its result keeps recalled and parked as they are, and
+   the effect of its recall is not written.
 3. A parity error in the region entry or in any of the four ways of the set
    gives the uncorrectable error result (see Parity).
 4. The tracker check: a held sector, a locked region index or a request
@@ -679,7 +684,8 @@ every line in I, the entry is freed, and a replay that then allocates the
 sector writes it back into the way it held. A replay that finds a
 parity error, in its set or in its region entry, applies no effect. The
 entry then keeps hosts that may have dropped the line, which only
-over-approximates.
+over-approximates. The replay of a request whose host is disabled applies no
+effect either (check 2 of Decisions).
 
 .. list-table::
    :header-rows: 1
@@ -847,6 +853,12 @@ Result flags
      - 0 or 1
      - 1
      - 0
+   * - Request from a disabled host (check 2 of Decisions)
+     - 0
+     - 0, or 1 on a replay whose own recall sent a BISnp
+     - 0, or 1 on a replay
+     - 1
+     - 0
    * - Parity error
      - 0
      - 0 or 1
@@ -920,8 +932,8 @@ two in one cycle. Use this order to step a reference model sector by sector.
    * - Two requests for one sector from the same queue (host request queue,
        host release queue or device queue)
      - They take effect in acceptance order, unless the first parks, in which
-       case the second parks behind it. Releases and requests that find a
-       parity error are the exceptions below.
+       case the second parks behind it. Releases, retries and requests that
+       find a parity error are the exceptions below.
    * - Requests for one sector from different queues
      - The order is free until issue.
    * - A host and a device request for one sector accepted in the same cycle,
@@ -934,6 +946,11 @@ two in one cycle. Use this order to step a reference model sector by sector.
      - It takes effect at once with the uncorrectable error result, ahead of
        them, because the parity check comes before the tracker check (see
        Decisions).
+   * - A host request that gets a retry while requests for its sector are
+       parked
+     - It takes effect at once with its retry result, ahead of them, and
+       changes nothing. Every request of a disabled host is such a request,
+       because check 2 comes before the tracker check (see Decisions).
    * - A host or device result for one sector waiting while an older result
        for that sector waits on the other result port
      - It waits until the older one has transferred.
@@ -1096,7 +1113,7 @@ keeps.
    * - 0x09
      - RETRY_COUNT
      - RO, wrapping
-     - Retry results
+     - Results with the retry flag, whatever their cause
    * - 0x0A
      - CORE_RESETS
      - RO, wrapping
@@ -1137,6 +1154,7 @@ rules, on which the slice's progress depends.
 * A read with grant 0 is served uncached. After a retry the host may send the
   request again once it has answered the BISnps of that sector that it has
   received. A retry for want of a recall queue entry comes with no BISnp.
+  Every request of a disabled host gets a retry (see Decisions, check 2).
 * A host does not hold a line that it writes with WR_NC.
 * Every BISnp is answered within D cycles, counted from the transfer of the
   BISnp to the transfer of its BIRsp. The system gives D for its hosts, and
