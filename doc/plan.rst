@@ -499,11 +499,13 @@ Parity
 ~~~~~~
 
 A parity error in an entry is uncorrectable, because a flipped tag names the
-wrong sector and no recall can find the right one. A non-release pass that
-finds one invalidates the way and sends BISNP_INV_BLK for the sector as read
-to every enabled host, the result carries the uncorrectable error flag, and
-the error is logged and counted. The invariants no longer hold for that
-sector, and the system must treat an uncorrectable error as fatal for it.
+wrong sector and no recall can find the right one. The pass that finds one
+gives the uncorrectable error result, and the error is logged and counted.
+Where the pass has a recall queue entry, it also invalidates the way and
+sends BISNP_INV_BLK for the sector as read to every enabled host. The cases
+are given in "Guwahati-SF interface", section Parity. The invariants no
+longer hold for that sector, and the system must treat an uncorrectable error
+as fatal for it.
 
 Stale BIRsp and the epoch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
