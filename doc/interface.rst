@@ -347,8 +347,8 @@ Result (``res0_data``, ``res1_data``)
      - The request waited in the recall queue at least once
    * - [95]
      - retry
-     - The host request was not performed, and the memory controller makes no
-       access for it
+     - The host request was not performed, for one of the causes in Result
+       flags
 
 Only RD_S and RD_E receive a grant of S or E. A result with an error flag or
 the retry flag always has grant 0. A request with an address or opcode error
@@ -442,9 +442,9 @@ data[15:0].
      - 0 read request, 1 write request, 2 response, 3 reserved
 
 A request with hop count 0 is taken by this node, performed on the register
-file, and replaced in the chain by a response frame with kind 2 and the same
-address. A successful read returns the register. A write, and every error
-response, returns the data of the request frame. A request with
+file, and replaced in the chain by a response frame with kind 2, hop count 0
+and the same address. A successful read returns the register. A write, and
+every error response, returns the data of the request frame. A request with
 hop count n > 0 is forwarded with n - 1. Responses and kind 3 are forwarded
 unchanged. Frames leave in the order in which they arrived, whole, and never
 interleaved.
@@ -499,7 +499,12 @@ checks run in this order:
 1. An address or opcode error gives its flag and nothing else. The request
    still takes a slot in the bank that its address hashes to.
 2. A request from a host whose bit in CONTROL.host_enable is clear gets grant
-   0 and changes nothing.
+   0 and the retry flag, and it changes nothing. It sends no BISnp and writes
+   no bank entry. The memory controller makes no access for a retry (see
+   Contracts), so such an access is never performed without the recall that
+   coherence needs. A request parked before its host was disabled follows this
+   check at its replay. Its result keeps recalled and parked as they are, and
+   the effect of its recall is not written.
 3. A parity error in the region entry or in any of the four ways of the set
    gives the uncorrectable error result (see Parity).
 4. The tracker check: a held sector, a locked region index or a request
@@ -509,9 +514,13 @@ checks run in this order:
    result wherever the tables would park it, start a recall or evict a
    valid victim (see Recall queue credit in Order where requests meet).
 
-Every BISnp goes only to hosts whose enable bit is set. A disabled host in a
-sharer vector is removed as if it had answered. Clear a host's enable bit only
-when that host holds no line of the channel.
+Every BISnp goes only to hosts whose enable bit is set when its recall is
+decided. A disabled host in a sharer vector is removed as if it had answered.
+When every host that a row names is disabled, the request still parks and
+replays at once, with parked set and recalled clear. A recall still sends its
+BISnps to a host disabled after the recall was decided, and it waits for that
+host's BIRsp. Clear a host's enable bit only when that host holds no line of
+the channel.
 
 Sector tracked by a bank entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -670,10 +679,13 @@ Recall effects
 
 When every BIRsp of a recall is in, the parked request replays. The decide
 stage first applies the snoop's effect, only where it still lowers the state,
-and then decides normally, which finds no conflict. A replay that finds a
+and then decides normally, which finds no conflict. When the effect leaves
+every line in I, the entry is freed, and a replay that then allocates the
+sector writes it back into the way it held. A replay that finds a
 parity error, in its set or in its region entry, applies no effect. The
 entry then keeps hosts that may have dropped the line, which only
-over-approximates.
+over-approximates. The replay of a request whose host is disabled applies no
+effect either (check 2 of Decisions).
 
 .. list-table::
    :header-rows: 1
@@ -696,13 +708,15 @@ hold for the sector concerned. The system must treat it as fatal for that
 sector. A non-release pass that finds a parity error in a way of its set
 invalidates that way and sends BISNP_INV_BLK for the sector rebuilt from the
 way as read to every enabled host, from the pass's own recall queue entry. A
-release has no entry, so it leaves the way as it is and only reports the
-error. A parity error in the region entry is checked first and changes
-nothing, also for a replay (see Recall effects). In every case the result has
-the uncorrectable error flag and grant 0, nothing else changes, UE_COUNT is
-incremented and UE_LOG records the first error since the core reset. When
-several ways are bad, the lowest-numbered is handled and the others are found
-by later passes.
+way whose four lines are in I holds a zero tag and sharer vector, so its
+sector is rebuilt with bank tag 0. A release has no entry, so it leaves the
+way as it is and only reports the error. So does a host request that issued
+without a recall queue entry. A parity error in the region entry is checked
+first and changes nothing, also for a replay (see Recall effects). In every
+case the result has the uncorrectable error flag and grant 0, nothing else
+changes, UE_COUNT is incremented and UE_LOG records the first error since the
+core reset. When several ways are bad, the lowest-numbered is handled and the
+others are found by later passes.
 
 A request reads the region entry of its region index, and the parity check
 covers the whole entry, valid or not, before the tag and bitmap are compared.
@@ -822,7 +836,7 @@ Result flags
      - 0
    * - Waited for its own recall
      - per table
-     - 1
+     - 1 (0 when every host that its row names is disabled)
      - 1
      - 0
      - 0
@@ -837,6 +851,12 @@ Result flags
      - 0
      - 0
      - 0 or 1
+     - 1
+     - 0
+   * - Request from a disabled host (check 2 of Decisions)
+     - 0
+     - 0, or 1 on a replay whose own recall sent a BISnp
+     - 0, or 1 on a replay
      - 1
      - 0
    * - Parity error
@@ -912,8 +932,8 @@ two in one cycle. Use this order to step a reference model sector by sector.
    * - Two requests for one sector from the same queue (host request queue,
        host release queue or device queue)
      - They take effect in acceptance order, unless the first parks, in which
-       case the second parks behind it. Releases and requests that find a
-       parity error are the exceptions below.
+       case the second parks behind it. Releases, retries and requests that
+       find a parity error are the exceptions below.
    * - Requests for one sector from different queues
      - The order is free until issue.
    * - A host and a device request for one sector accepted in the same cycle,
@@ -926,6 +946,11 @@ two in one cycle. Use this order to step a reference model sector by sector.
      - It takes effect at once with the uncorrectable error result, ahead of
        them, because the parity check comes before the tracker check (see
        Decisions).
+   * - A host request that gets a retry while requests for its sector are
+       parked
+     - It takes effect at once with its retry result, ahead of them, and
+       changes nothing. Every request of a disabled host is such a request,
+       because check 2 comes before the tracker check (see Decisions).
    * - A host or device result for one sector waiting while an older result
        for that sector waits on the other result port
      - It waits until the older one has transferred.
@@ -1075,7 +1100,8 @@ keeps.
    * - 0x06
      - RECALL_COUNT
      - RO, wrapping
-     - Recall queue allocations that sent at least one BISnp
+     - Recalls that sent at least one BISnp. A replay's parity recall from
+       its own entry counts as a recall of its own.
    * - 0x07
      - MERGE_COUNT
      - RO, wrapping
@@ -1087,7 +1113,7 @@ keeps.
    * - 0x09
      - RETRY_COUNT
      - RO, wrapping
-     - Retry results
+     - Results with the retry flag, whatever their cause
    * - 0x0A
      - CORE_RESETS
      - RO, wrapping
@@ -1128,6 +1154,7 @@ rules, on which the slice's progress depends.
 * A read with grant 0 is served uncached. After a retry the host may send the
   request again once it has answered the BISnps of that sector that it has
   received. A retry for want of a recall queue entry comes with no BISnp.
+  Every request of a disabled host gets a retry (see Decisions, check 2).
 * A host does not hold a line that it writes with WR_NC.
 * Every BISnp is answered within D cycles, counted from the transfer of the
   BISnp to the transfer of its BIRsp. The system gives D for its hosts, and
@@ -1190,6 +1217,11 @@ acknowledged it by a request and acknowledge between the domains. The ring
 node therefore sees and counts every core reset, and it changes the epoch
 only while the core is held.
 
+Two resets act apart when ``rst_n`` falls at least 1 ``ring_clk`` cycle after
+``ring_rst_n`` has risen, or when ``ring_rst_n`` falls at least 3 ``ring_clk``
+cycles after ``rst_n`` has risen. Resets closer than that, or overlapping, may
+act as both together.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
@@ -1221,6 +1253,8 @@ no earlier than 258 ``clk`` cycles after ``rst_n`` rises and no later than 262
 be accepted in that cycle. CONTROL returns to its reset value with both
 injection fields disarmed, UE_COUNT, UE_LOG and the counters in the core
 clear, CORE_RESETS is incremented, STATUS[1] is set and the epoch advances.
+A ``rst_n`` pulse that falls before a core reset has ended joins it, and
+CORE_RESETS counts the two once or twice.
 
 A core reset is part of the system's reset of this channel's coherence. The
 hosts must drop every line of the channel, because the filter no longer knows
