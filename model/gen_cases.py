@@ -156,6 +156,16 @@ def basic_case():
     case.host(RD_E, 3, address)
     case.host(RD_E, 0, address)
     case.host(RD_S, 3, fresh())
+
+    # Retry the disabled host's write of a shared line and read of an owned one
+    shared = fresh()
+    case.host(RD_S, 0, shared)
+    case.host(WR_NC, 3, shared)
+    owned = fresh()
+    case.host(RD_E, 0, owned)
+    case.host(RD_NC, 3, owned)
+    case.host(RD_S, 3, owned)
+    case.device(DRD, owned)
     case.control(CONTROL_ALL)
     case.host(RD_S, 3, address)
     return case

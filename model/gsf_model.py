@@ -435,15 +435,23 @@ class SnoopFilter:
             result.opcode_error = request.opcode > DWR
         result.address_error = not result.opcode_error and address_field(request.address, 51, 35) != 0
 
-        # Serve enabled hosts and the device
+        # Serve enabled hosts and the device, and retry a disabled host
         error = result.opcode_error or result.address_error
-        enabled = request.port == DEVICE or (self.host_enable >> request.host) & 1
-        if enabled and not error:
+        if not error and not self._enabled(request):
+            self._retry(result)
+        elif not error:
             self._lookup(request, result)
 
         # Start a merge once a result has been given
         self._merge_if_ready()
         return self._finish(result)
+
+    def _enabled(self, request):
+        return request.port == DEVICE or bool((self.host_enable >> request.host) & 1)
+
+    def _retry(self, result):
+        result.retry = True
+        self.retry_count = (self.retry_count + 1) & MASK32
 
     def _finish(self, result):
         return Outcome(result.word(), [snoop.word() for snoop in self.snoops])

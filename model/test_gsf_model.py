@@ -628,7 +628,7 @@ def test_bad_region_entry_fails_every_request_with_its_index():
     # A disabled host and an address error come first and are not counted
     filter_model.write_register(model.REG_CONTROL, 0x1E)
     reply = host(filter_model, RD_S, 0, gen_cases.region_line(REGION, 4, 0))
-    assert (reply.uncorrectable, reply.grant) == (0, GRANT_NONE)
+    assert (reply.uncorrectable, reply.grant, reply.retry) == (0, GRANT_NONE, 1)
     reply = host(filter_model, RD_S, 1, gen_cases.region_line(REGION, 4, 0) | 1 << 29)
     assert (reply.uncorrectable, reply.address_error) == (0, 1)
     assert filter_model.ue_count == len(replies)
@@ -974,10 +974,41 @@ def test_disabled_host_is_not_granted_nor_snooped():
     filter_model = prepared((RD_S, 3, 0), (RD_S, 1, 0))
     filter_model.write_register(model.REG_CONTROL, 0x17)
     reply = host(filter_model, RD_E, 3, LINE0)
-    assert (reply.grant, reply.snoops) == (GRANT_NONE, [])
+    assert (reply.grant, reply.retry, reply.snoops) == (GRANT_NONE, 1, [])
     reply = host(filter_model, RD_E, 0, LINE0)
     assert reply.snoops == [(BISNP_INV_BLK, 1, SECTOR)]
     assert state(filter_model) == ([E, I, I, I], [0])
+    assert filter_model.retry_count == 1
+
+
+@pytest.mark.parametrize("opcode", [RD_S, RD_E, RD_NC, WR_NC, WR_WB, EVICT])
+def test_disabled_host_gets_a_retry_and_changes_nothing(opcode):
+    # Host 0 holds line 0 in S and line 1 in E, so an enabled host's access would recall
+    filter_model = prepared((RD_S, 0, 0), (RD_E, 0, 1))
+    ways_before = copy.deepcopy(filter_model.ways)
+    filter_model.write_register(model.REG_CONTROL, 0x17)
+    for line in (0, 1):
+        reply = host(filter_model, opcode, 3, LINE0 + line)
+        flags = (reply.grant, reply.retry, reply.recalled, reply.parked, reply.uncorrectable)
+        assert flags == (GRANT_NONE, 1, 0, 0, 0)
+        assert reply.snoops == []
+    assert filter_model.ways == ways_before
+    assert filter_model.read_register(model.REG_RETRY_COUNT) == (model.STATUS_OK, 2)
+
+    # Enabled again, the host is served with the recall
+    filter_model.write_register(model.REG_CONTROL, 0x1F)
+    reply = host(filter_model, WR_NC, 3, LINE0)
+    assert (reply.retry, reply.snoops) == (0, [(BISNP_INV, 0, LINE0)])
+
+
+def test_disabled_host_errors_come_first():
+    filter_model = model.SnoopFilter()
+    filter_model.write_register(model.REG_CONTROL, 0x17)
+    reply = host(filter_model, RD_S, 3, LINE0 | (1 << 29))
+    assert (reply.address_error, reply.retry) == (1, 0)
+    reply = host(filter_model, 6, 3, LINE0)
+    assert (reply.opcode_error, reply.retry) == (1, 0)
+    assert filter_model.retry_count == 0
 
 
 def test_counters_follow_events():

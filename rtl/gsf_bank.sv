@@ -572,9 +572,15 @@ module gsf_bank
         end
 
       end
-    end else if (addr_error | opcode_error | ~host_ok) begin
+    end else if (addr_error | opcode_error) begin
 
       // nothing else is done
+
+    end else if (~host_ok) begin
+
+      // Retry a disabled host's request, which the memory controller would
+      // otherwise perform without the recall that it needs
+      o_retry = 1'b1;
 
     end else if (d_region.error) begin
 
