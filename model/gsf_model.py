@@ -311,6 +311,7 @@ class SnoopFilter:
         self.inject_region_pending = False
         self.control_at_region_write = None
         self.split_at_recall = None
+        self.control_at_replay = None
         self.ue_count = 0
         self.ue_log = 0
         self.drop_count = 0
@@ -398,6 +399,14 @@ class SnoopFilter:
         request that made it.
         """
         self.split_at_recall = address
+
+    def control_before_next_replay(self, data):
+        """Write CONTROL between the next park and its replay.
+
+        A recall or split finishes within its step here, so this places the
+        write after the request has parked and before it replays.
+        """
+        self.control_at_replay = data
 
     def stray_response(self):
         # Every recall retires within its own step, so a BIRsp between steps finds no entry
@@ -487,6 +496,8 @@ class SnoopFilter:
                 return
             result.parked = True
             self._split(index, region, address)
+            if self._replay_disabled(request, result):
+                return
 
         self._bank_decision(request, result, bank, set_index)
 
@@ -516,6 +527,15 @@ class SnoopFilter:
         region.bitmap &= ~(1 << sector_in_region(address))
         self._store_region(index, region)
         self.split_count = (self.split_count + 1) & MASK32
+
+    def _replay_disabled(self, request, result):
+        data, self.control_at_replay = self.control_at_replay, None
+        if data is not None:
+            self.write_register(REG_CONTROL, data)
+        if self._enabled(request):
+            return False
+        self._retry(result)
+        return True
 
     def _replay_finds_region_error(self, request):
         address, self.split_at_recall = self.split_at_recall, None
@@ -708,7 +728,9 @@ class SnoopFilter:
                 result.parked = True
                 result.recalled = True
 
-            # A replay that finds a region entry error applies no effect
+            # A replay of a disabled host or one that finds a region entry error applies no effect
+            if self._replay_disabled(request, result):
+                return
             if self._replay_finds_region_error(request):
                 result.uncorrectable = True
                 return

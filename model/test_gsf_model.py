@@ -1001,6 +1001,36 @@ def test_disabled_host_gets_a_retry_and_changes_nothing(opcode):
     assert (reply.retry, reply.snoops) == (0, [(BISNP_INV, 0, LINE0)])
 
 
+def test_replay_of_a_host_disabled_while_parked_writes_nothing():
+    filter_model = prepared((RD_E, 0, 0))
+    filter_model.control_before_next_replay(0x17)
+    reply = host(filter_model, RD_E, 3, LINE0 + 2)
+    flags = (reply.grant, reply.retry, reply.recalled, reply.parked)
+    assert flags == (GRANT_NONE, 1, 1, 1)
+    assert reply.snoops == [(BISNP_INV_BLK, 0, SECTOR)]
+    assert filter_model.retry_count == 1
+
+    # Host 0 stays the owner, so a device read still recalls its data
+    assert state(filter_model) == ([E, I, I, I], [0])
+    reply = device(filter_model, DRD, LINE0)
+    assert reply.snoops == [(BISNP_DATA, 0, LINE0)]
+
+
+def test_replay_after_a_split_of_a_host_disabled_while_parked_writes_nothing():
+    filter_model = model.SnoopFilter()
+    stream(filter_model, REGION, 1, RD_E)
+    address = gen_cases.region_line(REGION, 6, 1)
+    filter_model.control_before_next_replay(0x1B)
+    reply = host(filter_model, RD_S, 2, address)
+    flags = (reply.grant, reply.retry, reply.recalled, reply.parked)
+    assert flags == (GRANT_NONE, 1, 0, 1)
+    assert reply.snoops == []
+
+    # The split has taken place, and host 2 is not added to the sector
+    assert filter_model.split_count == 1
+    assert state(filter_model, address) == ([E, E, E, E], [1])
+
+
 def test_disabled_host_errors_come_first():
     filter_model = model.SnoopFilter()
     filter_model.write_register(model.REG_CONTROL, 0x17)

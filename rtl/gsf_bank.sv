@@ -579,8 +579,10 @@ module gsf_bank
     end else if (~host_ok) begin
 
       // Retry a disabled host's request, which the memory controller would
-      // otherwise perform without the recall that it needs
+      // otherwise perform without the recall that it needs. A replay drops its
+      // recall's effect, as the pass changes nothing.
       o_retry = 1'b1;
+      o_write = 1'b0;
 
     end else if (d_region.error) begin
 
