@@ -62,14 +62,14 @@ module gsf_regfile (
     .q   (request_sync)
   );
 
-  // Acknowledge follows the request, held low by either reset
-  assign start = request_sync && !acknowledge;
+  // Start each request once, never while either reset holds the core side.
+  // No reset clears the acknowledge, because a request still high would then
+  // start again and rewrite the response that the ring node may be taking.
+  // The acknowledge falls after the request, which either reset brings down.
+  assign start = request_sync && !acknowledge && !core_reset && !ring_reset_core;
 
   always_ff @(posedge clk) begin
-    if (core_reset || ring_reset_core)
-      acknowledge <= 1'b0;
-    else
-      acknowledge <= request_sync;
+    acknowledge <= request_sync && (acknowledge || start);
   end
 
   // Decode the address
