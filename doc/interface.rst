@@ -901,8 +901,9 @@ or split until two cycles after its last mirror write.
        entry (host non-release request)
      - retry result at once, no change, counted in RETRY_COUNT
    * - any of these (WR_WB, EVICT)
-     - never waits and never retries, and is decided at once, with no change
-       on a region sector
+     - never waits and never retries for these, and is decided at once,
+       with no change on a region sector (a disabled host's release retries
+       by check 2 of Decisions)
 
 A recall snoops a host when it sends that host a BISnp. The retry rule
 counts every host that the recall snooped, whether or not its BIRsp is in,
