@@ -89,6 +89,7 @@ module gsf_tb_hosts (
   int bisnp_stall_percent;
   int bisnp_stall_max;
   bit hold_bisnp;
+  bit hold_birsp;
   int slow_host;
   int slow_delay;
 
@@ -162,6 +163,7 @@ module gsf_tb_hosts (
     bisnp_stall_percent = 0;
     bisnp_stall_max = 1;
     hold_bisnp = 0;
+    hold_birsp = 0;
     slow_host = -1;
     slow_delay = 0;
     script.delete();
@@ -385,6 +387,12 @@ module gsf_tb_hosts (
     if (pool[host].size() == 0) begin
       return 0;
     end
+
+    // Leave a disabled host out, because each of its requests only gets a retry
+    if (!host_enable[host]) begin
+      return 0;
+    end
+
     addr = pool[host][$urandom % pool[host].size()];
     if (cold_percent > 0 && chance(cold_percent)) begin
       cold_tag++;
@@ -861,7 +869,7 @@ module gsf_tb_hosts (
 
   // Present BIRsps in the order they fall due
   task automatic step_birsp();
-    if (!response_presenting) begin
+    if (!response_presenting && !hold_birsp) begin
       int best;
       best = -1;
       foreach (responses[index]) begin

@@ -28,6 +28,7 @@ module gsf_tb_memory (
     longint accept_cycle;
     longint result_cycle;
     bit [15:0] tag;
+    bit        disabled;
   } retry_t;
   retry_t retry_checks[$];
   int retry_window;
@@ -65,9 +66,12 @@ module gsf_tb_memory (
     return stall[port] == 0 && !hold_ready[port];
   endfunction
 
-  // A retry is legal while a recall of the sector that snooped the same host waits for its replay,
-  // or when every recall queue entry may have been busy
+  // A retry is legal for a disabled host, while a recall of the sector that snooped the same host waits for its
+  // replay, or when every recall queue entry may have been busy
   function automatic bit retry_explained(retry_t check);
+    if (check.disabled) begin
+      return 1;
+    end
     foreach (snoops[index]) begin
       if (snoops[index].host == check.host && sector_of(snoops[index].addr) == check.sector &&
           snoops[index].epoch_count == core_reset_count &&
@@ -261,7 +265,7 @@ module gsf_tb_memory (
     if ((opcode_error || address_error) && (grant != 0 || recalled || parked || retry || parity_error)) begin
       report_error($sformatf("%s: error result with more flags %h", request_text(request), word[95:88]));
     end
-    if (retry && recalled) begin
+    if (retry && recalled && !(request.port == 0 && !host_enable[request.host])) begin
       report_error($sformatf("%s: retry with recalled set", request_text(request)));
     end
     if ((retry || parity_error) && grant != 0) begin
@@ -278,9 +282,17 @@ module gsf_tb_memory (
     if (request.port == 1 && retry) begin
       report_error($sformatf("%s: retry on the device port", request_text(request)));
     end
-    if (request.port == 0 && is_release(request.opcode) && (recalled || parked || retry)) begin
+    if (request.port == 0 && is_release(request.opcode) &&
+        (recalled || parked || (retry && host_enable[request.host]))) begin
       report_error($sformatf("%s: release that recalled, parked or retried %h", request_text(request),
                              word[95:88]));
+    end
+
+    // A disabled host's request is retried, also on a replay, which keeps its recalled and parked flags
+    if (request.port == 0 && !expect_opcode_error && !expect_address_error && !host_enable[request.host] &&
+        (!retry || parity_error)) begin
+      report_error($sformatf("%s: request of disabled host %0d without the retry result %h", request_text(request),
+                             request.host, word[95:88]));
     end
     if (request.port == 0 && !expect_opcode_error && !expect_address_error && !retry && !parity_error) begin
       if (request.opcode == RD_E && host_enable[request.host] && grant != GRANT_E) begin
@@ -416,6 +428,7 @@ module gsf_tb_memory (
         check.accept_cycle = request.accept_cycle;
         check.result_cycle = request.result_cycle;
         check.tag = request.tag;
+        check.disabled = !host_enable[request.host];
         retry_checks.push_back(check);
         release_line(request);
       end else if (error || word[91]) begin

@@ -828,7 +828,7 @@ module guwahati_sf_tb;
     end
     expect_no_snoop(mark, "error requests");
 
-    // A disabled host gets no grant and is never snooped
+    // A disabled host gets a retry and is never snooped
     $display("cycle %0d: host enable", cycle);
     release_all(3);
     drain(4000);
@@ -836,9 +836,9 @@ module guwahati_sf_tb;
     line_e = test_line(1, 8'h77, 17'h00DEF, 1);
     mark = snoop_next;
     host_step(3, u_hosts.OP_RD_E, line_e, request);
-    expect_flags(request, GRANT_NONE, 0, 0, 0, "RD_E from a disabled host");
+    expect_flags(request, GRANT_NONE, 0, 0, 1, "RD_E from a disabled host");
     host_step(3, u_hosts.OP_RD_S, line_e, request);
-    expect_flags(request, GRANT_NONE, 0, 0, 0, "RD_S from a disabled host");
+    expect_flags(request, GRANT_NONE, 0, 0, 1, "RD_S from a disabled host");
     host_step(0, u_hosts.OP_RD_E, line_e, request);
     expect_flags(request, GRANT_E, 0, 0, 0, "RD_E after a disabled host");
     expect_no_snoop(mark, "disabled host");
@@ -3335,6 +3335,190 @@ module guwahati_sf_tb;
     check_counters(1);
   endtask
 
+  // Compare RETRY_COUNT with its last reading plus the retries expected since, and keep the new reading
+  task automatic expect_retry_count(input int retries, inout bit [31:0] count, input string what);
+    bit [31:0] data;
+    read_register(REG_RETRY_COUNT, data);
+    if (data != count + 32'(retries)) begin
+      report_error($sformatf("%s: RETRY_COUNT went from %0d to %0d, expected %0d more", what, count, data, retries));
+    end
+    count = data;
+  endtask
+
+  // Host 3, disabled, writes a line that host 0 shares. The WR_NC is retried, memory keeps the line and host 0
+  // stays in the sharer vector, so a device write later invalidates host 0 and no one else.
+  task automatic disabled_write(inout bit [31:0] retries);
+    request_t request;
+    line_t line;
+    int mark;
+    int version;
+
+    $display("cycle %0d: WR_NC from a disabled host over a shared line", cycle);
+    line = test_line(1, 8'h21, 17'h00910, 1);
+    host_step(0, u_hosts.OP_RD_S, line, request);
+    expect_flags(request, GRANT_S, 0, 0, 0, "host 0 RD_S of an untracked line");
+    quiet(2000);
+    write_register(REG_CONTROL, 32'h0000_0007);
+    version = current_memory(line);
+    mark = snoop_next;
+    host_step(3, u_hosts.OP_WR_NC, line, request);
+    expect_flags(request, GRANT_NONE, 0, 0, 1, "WR_NC from disabled host 3 over host 0's S copy");
+    quiet(2000);
+    expect_no_snoop(mark, "WR_NC from a disabled host");
+    if (current_memory(line) != version) begin
+      report_error($sformatf("WR_NC from a disabled host: memory took the write (version %0d, was %0d)",
+                             current_memory(line), version));
+    end
+    expect_retry_count(1, retries, "WR_NC from a disabled host");
+
+    // Enable host 3 again, so that a sharer vector holding it would show in the BISnps
+    write_register(REG_CONTROL, 32'h0000_000F);
+    mark = snoop_next;
+    device_step(DWR[1:0], line, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 0, "DWR of the line after the retried WR_NC");
+    expect_snoop(mark, 0, BISNP_INV, line, "DWR of the line after the retried WR_NC");
+    if (snoop_next - mark != 1) begin
+      report_error($sformatf("DWR of the line after the retried WR_NC: %0d BISnps, expected one to host 0",
+                             snoop_next - mark));
+    end
+    quiet(2000);
+  endtask
+
+  // Host 0 owns a line and has written it. Reads of disabled host 3 are retried and memory serves none of them,
+  // and a device read still takes host 0's data.
+  task automatic disabled_reads(inout bit [31:0] retries);
+    request_t request;
+    line_t line;
+    int mark;
+    int written;
+    int operations[3];
+
+    $display("cycle %0d: reads from a disabled host of a written line", cycle);
+    line = test_line(2, 8'h22, 17'h00911, 2);
+    host_step(0, u_hosts.OP_RD_E, line, request);
+    expect_flags(request, GRANT_E, 0, 0, 0, "host 0 RD_E of an untracked line");
+    host_step(0, u_hosts.OP_STORE, line, request);
+    written = cache[0][line].version;
+    quiet(2000);
+    write_register(REG_CONTROL, 32'h0000_0007);
+    operations = '{u_hosts.OP_RD_NC, u_hosts.OP_RD_S, u_hosts.OP_RD_E};
+    foreach (operations[index]) begin
+      mark = snoop_next;
+      host_step(3, operations[index], line, request);
+      expect_flags(request, GRANT_NONE, 0, 0, 1, $sformatf("%s from disabled host 3 of host 0's written line",
+                                                          host_op_name(request.opcode)));
+      quiet(2000);
+      expect_no_snoop(mark, $sformatf("%s from a disabled host", host_op_name(request.opcode)));
+      if (holds(3, line)) begin
+        report_error("disabled host 3 holds the line after a retried read");
+      end
+    end
+    expect_retry_count(3, retries, "three reads from a disabled host");
+
+    // Host 0 still owns the line, so a device read recalls its data
+    mark = snoop_next;
+    device_step(DRD[1:0], line, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 0, "DRD of host 0's written line");
+    expect_snoop(mark, 0, BISNP_DATA, line, "DRD of host 0's written line");
+    quiet(2000);
+    if (current_memory(line) != written) begin
+      report_error($sformatf("DRD of host 0's written line: memory holds version %0d, host 0 wrote %0d",
+                             current_memory(line), written));
+    end
+    write_register(REG_CONTROL, 32'h0000_000F);
+  endtask
+
+  // Address and opcode errors come before the host enable check, so they keep their own flags and no retry
+  task automatic disabled_errors(inout bit [31:0] retries);
+    request_t request;
+    line_t outside;
+    int id;
+    int mark;
+
+    $display("cycle %0d: opcode and address errors from a disabled host", cycle);
+    write_register(REG_CONTROL, 32'h0000_0007);
+    mark = snoop_next;
+    id = u_hosts.post_raw(3, 3'd6, test_line(0, 8'h24, 17'h00913, 0));
+    wait_host(id, request);
+    if (request.result[95:88] != 8'b0001_0000) begin
+      report_error($sformatf("opcode 6 from a disabled host: flags %b, expected the opcode error alone",
+                             request.result[95:88]));
+    end
+    outside = test_line(0, 8'h24, 17'h00913, 1);
+    outside[40] = 1'b1;
+    id = u_hosts.post_raw(3, RD_E, outside);
+    wait_host(id, request);
+    if (request.result[95:88] != 8'b0000_0100) begin
+      report_error($sformatf("RD_E above the slice from a disabled host: flags %b, expected the address error alone",
+                             request.result[95:88]));
+    end
+    expect_no_snoop(mark, "errors from a disabled host");
+    expect_retry_count(0, retries, "errors from a disabled host");
+    write_register(REG_CONTROL, 32'h0000_000F);
+  endtask
+
+  // Host 3's RD_E parks behind its recall of host 0's line, and host 3 is disabled while host 0's BIRsp is held.
+  // The replay is retried with recalled and parked and writes nothing, so the bank entry still gives host 0
+  // line 0 in E and a device read of line 0 recalls it from host 0.
+  task automatic disabled_replay(inout bit [31:0] retries);
+    request_t request;
+    line_t line;
+    line_t parked_line;
+    int mark;
+    int id;
+
+    $display("cycle %0d: replay of a request from a host disabled while it was parked", cycle);
+    line = test_line(3, 8'h23, 17'h00912, 0);
+    parked_line = sector_of(line) | line_t'(2);
+    host_step(0, u_hosts.OP_RD_E, line, request);
+    expect_flags(request, GRANT_E, 0, 0, 0, "host 0 RD_E of line 0");
+    quiet(2000);
+    u_hosts.hold_birsp = 1;
+    mark = snoop_next;
+    id = u_hosts.post(3, u_hosts.OP_RD_E, parked_line);
+    wait_snoop(mark, 0, BISNP_INV_BLK, sector_of(line), "host 3 RD_E of line 2");
+    write_register(REG_CONTROL, 32'h0000_0007);
+    idle_cycles(20);
+    if (u_hosts.script_done(id)) begin
+      report_error("host 3 RD_E of line 2 left before host 0 answered");
+    end
+    u_hosts.hold_birsp = 0;
+    wait_host(id, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 1, "replay of host 3's RD_E after host 3 was disabled");
+    quiet(2000);
+    expect_retry_count(1, retries, "replay of a disabled host's request");
+
+    // Read line 0 from the device, which must find host 0 still owning it
+    mark = snoop_next;
+    device_step(DRD[1:0], line, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 0, "DRD of line 0 after the replay");
+    expect_snoop(mark, 0, BISNP_DATA, line, "DRD of line 0 after the replay");
+    quiet(2000);
+    write_register(REG_CONTROL, 32'h0000_000F);
+  endtask
+
+  task automatic run_disable();
+    bit [31:0] retries;
+
+    write_register(REG_CONTROL, 32'h0000_000F);
+    merges_possible = 0;
+    read_register(REG_RETRY_COUNT, retries);
+    disabled_write(retries);
+    disabled_reads(retries);
+    disabled_errors(retries);
+    disabled_replay(retries);
+    drain(4000);
+    check_counters(1);
+  endtask
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "disable") begin
+      run_disable();
+      finish_run();
+    end
+  end
+
   // Reference cases: one step at a time, results and BISnps compared exactly
   bit [95:0] serial_stim[1024];
   bit [511:0] serial_expect[1024];
@@ -3650,7 +3834,7 @@ module guwahati_sf_tb;
     end
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"basic", "serial", "collide", "recall", "region", "ring", "parity", "backpressure",
-                            "reset_core", "reset_ring", "reset_both", "workload"})) begin
+                            "reset_core", "reset_ring", "reset_both", "workload", "disable"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
