@@ -45,6 +45,7 @@ module gsf_tb_ring (
   int out_stall;
   longint ring_cycle;
   int frames_out;
+  int beats_in;
   bit gap;
   longint first_beat_cycle;
   longint ready_rise_cycle;
@@ -63,6 +64,7 @@ module gsf_tb_ring (
     out_stall = 0;
     ring_cycle = 0;
     frames_out = 0;
+    beats_in = 0;
     gap = 0;
     first_beat_cycle = 0;
     ready_rise_cycle = 0;
@@ -189,6 +191,7 @@ module gsf_tb_ring (
         first_beat_cycle = ring_cycle;
       end
       beat_index++;
+      beats_in++;
       if (beat_index == 3) begin
         frame_sent(send_queue[0]);
         send_queue.pop_front();

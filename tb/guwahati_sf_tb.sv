@@ -3511,10 +3511,242 @@ module guwahati_sf_tb;
     check_counters(1);
   endtask
 
+  // Seven ring cycles from the second beat of a request cover the ring reset that still lets the node take the
+  // last beat, and the handshake until the acknowledge falls
+  localparam int HANDSHAKE_CLK_CYCLES = 63;
+
+  // Host allocations of fresh sectors, one set each, at the rate the host contract allows. Every result writes
+  // way 0 of an empty set, so a bank entry write happens in nearly every cycle.
+  task automatic post_allocations(input int tag, input int count, inout int ids[$]);
+    for (int index = 0; index < count; index++) begin
+      ids.push_back(u_hosts.post(index % 4, u_hosts.OP_RD_E, test_line(index % 4, 8'h40 + 8'(index / 4), tag, 0)));
+    end
+  endtask
+
+  // Read every set of an allocation stream from the device, with a sector that no host holds, and count the
+  // sets that hold an injected error. UE_COUNT, cleared by the core reset before the stream, must agree.
+  task automatic count_bad_sets(input int tag, input int count, output int found);
+    int ids[$];
+    request_t request;
+    bit [31:0] ue_count;
+    for (int index = 0; index < count; index++) begin
+      ids.push_back(u_device.post(DRD[1:0], test_line(index % 4, 8'h40 + 8'(index / 4), tag + 1, 1)));
+    end
+    found = 0;
+    foreach (ids[index]) begin
+      wait_device(ids[index], request);
+      found += request.result[91];
+    end
+    quiet(4000);
+    read_register(REG_UE_COUNT, ue_count);
+    if (ue_count != 32'(found)) begin
+      report_error($sformatf("UE_COUNT %0d after %0d uncorrectable error results", ue_count, found));
+    end
+  endtask
+
+  // Wait for the ring edge at which the node takes the second beat of the next frame sent
+  task automatic wait_second_beat(int beats_before);
+    while (u_ring.beats_in < beats_before + 2) begin
+      @(posedge clk);
+    end
+    @(posedge ring_clk);
+  endtask
+
+  // Drop ring_rst_n at a clk edge, not at a ring edge, for the minimum ring reset
+  task automatic ring_reset_at_clk();
+    @(negedge clk);
+    ring_in_reset = 1;
+    ring_rst_n = 0;
+    for (int edge_count = 0; edge_count < RING_RESET_MIN; edge_count++) begin
+      @(posedge ring_clk);
+      if (edge_count == 2) begin
+        u_ring.reset_port();
+      end
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_in_reset = 0;
+  endtask
+
+  // A CONTROL write that arms inject_parity under an allocation stream, with a ring reset (kind 1) or a core
+  // reset (kind 0) falling a number of clk cycles after the node took its second beat. A ring reset leaves the
+  // stream's sets, and at most one of them may hold the error. A core reset clears the filter and disarms the
+  // field, so a second stream after it must find no error.
+  task automatic write_under_reset(input int kind, input int offset, input int tag);
+    int ids[$];
+    request_t request;
+    bit [1:0] status;
+    bit [31:0] data;
+    bit [31:0] control;
+    bit lost;
+    bit done;
+    int beats_before;
+    longint answered;
+    longint stream_start;
+    longint stream_end;
+    int found;
+    string what;
+    string answer;
+
+    what = $sformatf("%s reset %0d clk cycles after the second beat of a CONTROL write", kind == 1 ? "ring" : "core",
+                     offset);
+
+    // Start from an empty filter with UE_COUNT clear
+    if (kind == 1) begin
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_ports_open();
+      learn_epoch();
+    end
+
+    // Stream allocations and send the write into it
+    post_allocations(tag, 256, ids);
+    idle_cycles(16);
+    done = 0;
+    answered = 0;
+    beats_before = u_ring.beats_in;
+    fork
+      begin
+        u_ring.access(1, REG_CONTROL, 32'h0000_002F, status, data, lost);
+        done = 1;
+        answered = cycle;
+      end
+    join_none
+    wait_second_beat(beats_before);
+    repeat (offset) @(posedge clk);
+    if (kind == 1) begin
+      ring_reset_at_clk();
+    end else begin
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_ports_open();
+    end
+    while (!done) begin
+      @(posedge clk);
+    end
+    if (!lost && status != STATUS_OK && !(kind == 0 && status == STATUS_BUSY)) begin
+      report_error($sformatf("%s: answered with status %0d", what, status));
+    end
+    if (kind == 0) begin
+      ids.delete();
+    end
+    foreach (ids[index]) begin
+      wait_host(ids[index], request);
+    end
+    repeat (4) @(posedge ring_clk);
+    learn_epoch();
+    read_register(REG_CONTROL, control);
+    if (kind == 1 && control[5:0] != 6'h1F && control[5:0] != 6'h0F) begin
+      report_error($sformatf("%s: CONTROL reads %h, neither 0000001f nor 0000000f", what, control));
+    end
+    if (kind == 0 && control[5:0] != CONTROL_RESET[5:0]) begin
+      report_error($sformatf("%s: CONTROL reads %h after the core reset", what, control));
+    end
+
+    // A core reset cleared the stream, so run a second one behind it
+    if (kind == 0) begin
+      post_allocations(tag, 256, ids);
+      foreach (ids[index]) begin
+        wait_host(ids[index], request);
+      end
+    end
+    stream_start = ids.size() > 0 ? script_requests[0][ids[0]].accept_cycle : 0;
+    stream_end = ids.size() > 0 ? script_requests[0][ids[ids.size() - 1]].accept_cycle : 0;
+    quiet(4000);
+
+    // Count the injected errors
+    count_bad_sets(tag, 256, found);
+    answer = lost ? "response lost" : $sformatf("status %0d", status);
+    $display("cycle %0d: %s: %s, %0d sets with an injected error, %0d allocations in %0d cycles", cycle, what,
+             answer, found, ids.size(), stream_end - stream_start + 1);
+    if (found > 1) begin
+      report_error($sformatf("%s: %0d sets with an injected error, at most one allowed", what, found));
+    end
+    if (kind == 0 && found != 0) begin
+      report_error($sformatf("%s: %0d sets with an injected error after the core reset", what, found));
+    end
+    if (kind == 1 && !lost && status == STATUS_OK && answered < stream_end && found != 1) begin
+      report_error($sformatf("%s: write answered with status 0 during the stream, %0d sets with the error", what,
+                             found));
+    end
+  endtask
+
+  // A read of ID with a core reset falling a number of clk cycles after the node took its second beat. The node
+  // must return the response that the core acknowledged, or status 1 with the request data, whole.
+  task automatic read_under_core_reset(input int offset, inout int completed, inout int cut);
+    bit [1:0] status;
+    bit [31:0] data;
+    bit lost;
+    bit done;
+    int beats_before;
+
+    done = 0;
+    beats_before = u_ring.beats_in;
+    fork
+      begin
+        u_ring.access(0, REG_ID, 32'h0, status, data, lost);
+        done = 1;
+      end
+    join_none
+    wait_second_beat(beats_before);
+    repeat (offset) @(posedge clk);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ports_open();
+    while (!done) begin
+      @(posedge clk);
+    end
+    if (lost) begin
+      report_error($sformatf("read of ID with a core reset %0d clk cycles after its second beat: no response",
+                             offset));
+    end else if (status == STATUS_OK && data != ID_VALUE) begin
+      report_error($sformatf("read of ID with a core reset %0d clk cycles after its second beat: status 0 with %h",
+                             offset, data));
+    end else if (status != STATUS_OK && status != STATUS_BUSY) begin
+      report_error($sformatf("read of ID with a core reset %0d clk cycles after its second beat: status %0d",
+                             offset, status));
+    end
+    completed += !lost && status == STATUS_OK;
+    cut += !lost && status == STATUS_BUSY;
+    learn_epoch();
+  endtask
+
+  task automatic run_reset_access();
+    int completed;
+    int cut;
+
+    // Ring and core resets across a write that arms inject_parity, at each clk cycle of its handshake
+    $display("cycle %0d: ring reset across a CONTROL write under allocations", cycle);
+    for (int offset = 0; offset < HANDSHAKE_CLK_CYCLES; offset++) begin
+      write_under_reset(1, offset, 17'h00A00 + 2 * offset);
+    end
+    $display("cycle %0d: core reset across a CONTROL write under allocations", cycle);
+    for (int offset = 0; offset < HANDSHAKE_CLK_CYCLES; offset++) begin
+      write_under_reset(0, offset, 17'h00B00 + 2 * offset);
+    end
+
+    // Core reset across a read of ID
+    $display("cycle %0d: core reset across a read of ID", cycle);
+    completed = 0;
+    cut = 0;
+    for (int offset = 0; offset < HANDSHAKE_CLK_CYCLES; offset++) begin
+      read_under_core_reset(offset, completed, cut);
+    end
+    $display("cycle %0d: read of ID under a core reset: %0d answered with ID, %0d with status 1", cycle, completed,
+             cut);
+    drain(4000);
+    check_counters(1);
+  endtask
+
   initial begin
     wait (test_ready);
     if (test_name == "disable") begin
       run_disable();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_access") begin
+      run_reset_access();
       finish_run();
     end
   end
@@ -3834,7 +4066,7 @@ module guwahati_sf_tb;
     end
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"basic", "serial", "collide", "recall", "region", "ring", "parity", "backpressure",
-                            "reset_core", "reset_ring", "reset_both", "workload", "disable"})) begin
+                            "reset_core", "reset_ring", "reset_both", "workload", "disable", "reset_access"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
