@@ -828,7 +828,7 @@ module guwahati_sf_tb;
     end
     expect_no_snoop(mark, "error requests");
 
-    // A disabled host gets no grant and is never snooped
+    // A disabled host gets a retry and is never snooped
     $display("cycle %0d: host enable", cycle);
     release_all(3);
     drain(4000);
@@ -836,9 +836,9 @@ module guwahati_sf_tb;
     line_e = test_line(1, 8'h77, 17'h00DEF, 1);
     mark = snoop_next;
     host_step(3, u_hosts.OP_RD_E, line_e, request);
-    expect_flags(request, GRANT_NONE, 0, 0, 0, "RD_E from a disabled host");
+    expect_flags(request, GRANT_NONE, 0, 0, 1, "RD_E from a disabled host");
     host_step(3, u_hosts.OP_RD_S, line_e, request);
-    expect_flags(request, GRANT_NONE, 0, 0, 0, "RD_S from a disabled host");
+    expect_flags(request, GRANT_NONE, 0, 0, 1, "RD_S from a disabled host");
     host_step(0, u_hosts.OP_RD_E, line_e, request);
     expect_flags(request, GRANT_E, 0, 0, 0, "RD_E after a disabled host");
     expect_no_snoop(mark, "disabled host");
@@ -3335,6 +3335,422 @@ module guwahati_sf_tb;
     check_counters(1);
   endtask
 
+  // Compare RETRY_COUNT with its last reading plus the retries expected since, and keep the new reading
+  task automatic expect_retry_count(input int retries, inout bit [31:0] count, input string what);
+    bit [31:0] data;
+    read_register(REG_RETRY_COUNT, data);
+    if (data != count + 32'(retries)) begin
+      report_error($sformatf("%s: RETRY_COUNT went from %0d to %0d, expected %0d more", what, count, data, retries));
+    end
+    count = data;
+  endtask
+
+  // Host 3, disabled, writes a line that host 0 shares. The WR_NC is retried, memory keeps the line and host 0
+  // stays in the sharer vector, so a device write later invalidates host 0 and no one else.
+  task automatic disabled_write(inout bit [31:0] retries);
+    request_t request;
+    line_t line;
+    int mark;
+    int version;
+
+    $display("cycle %0d: WR_NC from a disabled host over a shared line", cycle);
+    line = test_line(1, 8'h21, 17'h00910, 1);
+    host_step(0, u_hosts.OP_RD_S, line, request);
+    expect_flags(request, GRANT_S, 0, 0, 0, "host 0 RD_S of an untracked line");
+    quiet(2000);
+    write_register(REG_CONTROL, 32'h0000_0007);
+    version = current_memory(line);
+    mark = snoop_next;
+    host_step(3, u_hosts.OP_WR_NC, line, request);
+    expect_flags(request, GRANT_NONE, 0, 0, 1, "WR_NC from disabled host 3 over host 0's S copy");
+    quiet(2000);
+    expect_no_snoop(mark, "WR_NC from a disabled host");
+    if (current_memory(line) != version) begin
+      report_error($sformatf("WR_NC from a disabled host: memory took the write (version %0d, was %0d)",
+                             current_memory(line), version));
+    end
+    expect_retry_count(1, retries, "WR_NC from a disabled host");
+
+    // Enable host 3 again, so that a sharer vector holding it would show in the BISnps
+    write_register(REG_CONTROL, 32'h0000_000F);
+    mark = snoop_next;
+    device_step(DWR[1:0], line, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 0, "DWR of the line after the retried WR_NC");
+    expect_snoop(mark, 0, BISNP_INV, line, "DWR of the line after the retried WR_NC");
+    if (snoop_next - mark != 1) begin
+      report_error($sformatf("DWR of the line after the retried WR_NC: %0d BISnps, expected one to host 0",
+                             snoop_next - mark));
+    end
+    quiet(2000);
+  endtask
+
+  // Host 0 owns a line and has written it. Reads of disabled host 3 are retried and memory serves none of them,
+  // and a device read still takes host 0's data.
+  task automatic disabled_reads(inout bit [31:0] retries);
+    request_t request;
+    line_t line;
+    int mark;
+    int written;
+    int operations[3];
+
+    $display("cycle %0d: reads from a disabled host of a written line", cycle);
+    line = test_line(2, 8'h22, 17'h00911, 2);
+    host_step(0, u_hosts.OP_RD_E, line, request);
+    expect_flags(request, GRANT_E, 0, 0, 0, "host 0 RD_E of an untracked line");
+    host_step(0, u_hosts.OP_STORE, line, request);
+    written = cache[0][line].version;
+    quiet(2000);
+    write_register(REG_CONTROL, 32'h0000_0007);
+    operations = '{u_hosts.OP_RD_NC, u_hosts.OP_RD_S, u_hosts.OP_RD_E};
+    foreach (operations[index]) begin
+      mark = snoop_next;
+      host_step(3, operations[index], line, request);
+      expect_flags(request, GRANT_NONE, 0, 0, 1, $sformatf("%s from disabled host 3 of host 0's written line",
+                                                          host_op_name(request.opcode)));
+      quiet(2000);
+      expect_no_snoop(mark, $sformatf("%s from a disabled host", host_op_name(request.opcode)));
+      if (holds(3, line)) begin
+        report_error("disabled host 3 holds the line after a retried read");
+      end
+    end
+    expect_retry_count(3, retries, "three reads from a disabled host");
+
+    // Host 0 still owns the line, so a device read recalls its data
+    mark = snoop_next;
+    device_step(DRD[1:0], line, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 0, "DRD of host 0's written line");
+    expect_snoop(mark, 0, BISNP_DATA, line, "DRD of host 0's written line");
+    quiet(2000);
+    if (current_memory(line) != written) begin
+      report_error($sformatf("DRD of host 0's written line: memory holds version %0d, host 0 wrote %0d",
+                             current_memory(line), written));
+    end
+    write_register(REG_CONTROL, 32'h0000_000F);
+  endtask
+
+  // Address and opcode errors come before the host enable check, so they keep their own flags and no retry
+  task automatic disabled_errors(inout bit [31:0] retries);
+    request_t request;
+    line_t outside;
+    int id;
+    int mark;
+
+    $display("cycle %0d: opcode and address errors from a disabled host", cycle);
+    write_register(REG_CONTROL, 32'h0000_0007);
+    mark = snoop_next;
+    id = u_hosts.post_raw(3, 3'd6, test_line(0, 8'h24, 17'h00913, 0));
+    wait_host(id, request);
+    if (request.result[95:88] != 8'b0001_0000) begin
+      report_error($sformatf("opcode 6 from a disabled host: flags %b, expected the opcode error alone",
+                             request.result[95:88]));
+    end
+    outside = test_line(0, 8'h24, 17'h00913, 1);
+    outside[40] = 1'b1;
+    id = u_hosts.post_raw(3, RD_E, outside);
+    wait_host(id, request);
+    if (request.result[95:88] != 8'b0000_0100) begin
+      report_error($sformatf("RD_E above the slice from a disabled host: flags %b, expected the address error alone",
+                             request.result[95:88]));
+    end
+    expect_no_snoop(mark, "errors from a disabled host");
+    expect_retry_count(0, retries, "errors from a disabled host");
+    write_register(REG_CONTROL, 32'h0000_000F);
+  endtask
+
+  // Host 3's RD_E parks behind its recall of host 0's line, and host 3 is disabled while host 0's BIRsp is held.
+  // The replay is retried with recalled and parked and writes nothing, so the bank entry still gives host 0
+  // line 0 in E and a device read of line 0 recalls it from host 0.
+  task automatic disabled_replay(inout bit [31:0] retries);
+    request_t request;
+    line_t line;
+    line_t parked_line;
+    int mark;
+    int id;
+
+    $display("cycle %0d: replay of a request from a host disabled while it was parked", cycle);
+    line = test_line(3, 8'h23, 17'h00912, 0);
+    parked_line = sector_of(line) | line_t'(2);
+    host_step(0, u_hosts.OP_RD_E, line, request);
+    expect_flags(request, GRANT_E, 0, 0, 0, "host 0 RD_E of line 0");
+    quiet(2000);
+    u_hosts.hold_birsp = 1;
+    mark = snoop_next;
+    id = u_hosts.post(3, u_hosts.OP_RD_E, parked_line);
+    wait_snoop(mark, 0, BISNP_INV_BLK, sector_of(line), "host 3 RD_E of line 2");
+    write_register(REG_CONTROL, 32'h0000_0007);
+    idle_cycles(20);
+    if (u_hosts.script_done(id)) begin
+      report_error("host 3 RD_E of line 2 left before host 0 answered");
+    end
+    u_hosts.hold_birsp = 0;
+    wait_host(id, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 1, "replay of host 3's RD_E after host 3 was disabled");
+    quiet(2000);
+    expect_retry_count(1, retries, "replay of a disabled host's request");
+
+    // Read line 0 from the device, which must find host 0 still owning it
+    mark = snoop_next;
+    device_step(DRD[1:0], line, request);
+    expect_flags(request, GRANT_NONE, 1, 1, 0, "DRD of line 0 after the replay");
+    expect_snoop(mark, 0, BISNP_DATA, line, "DRD of line 0 after the replay");
+    quiet(2000);
+    write_register(REG_CONTROL, 32'h0000_000F);
+  endtask
+
+  task automatic run_disable();
+    bit [31:0] retries;
+
+    write_register(REG_CONTROL, 32'h0000_000F);
+    merges_possible = 0;
+    read_register(REG_RETRY_COUNT, retries);
+    disabled_write(retries);
+    disabled_reads(retries);
+    disabled_errors(retries);
+    disabled_replay(retries);
+    drain(4000);
+    check_counters(1);
+  endtask
+
+  // Seven ring cycles from the second beat of a request cover the ring reset that still lets the node take the
+  // last beat, and the handshake until the acknowledge falls
+  localparam int HANDSHAKE_CLK_CYCLES = 63;
+
+  // Host allocations of fresh sectors, one set each, at the rate the host contract allows. Every result writes
+  // way 0 of an empty set, so a bank entry write happens in nearly every cycle.
+  task automatic post_allocations(input int tag, input int count, inout int ids[$]);
+    for (int index = 0; index < count; index++) begin
+      ids.push_back(u_hosts.post(index % 4, u_hosts.OP_RD_E, test_line(index % 4, 8'h40 + 8'(index / 4), tag, 0)));
+    end
+  endtask
+
+  // Read every set of an allocation stream from the device, with a sector that no host holds, and count the
+  // sets that hold an injected error. UE_COUNT, cleared by the core reset before the stream, must agree.
+  task automatic count_bad_sets(input int tag, input int count, output int found);
+    int ids[$];
+    request_t request;
+    bit [31:0] ue_count;
+    for (int index = 0; index < count; index++) begin
+      ids.push_back(u_device.post(DRD[1:0], test_line(index % 4, 8'h40 + 8'(index / 4), tag + 1, 1)));
+    end
+    found = 0;
+    foreach (ids[index]) begin
+      wait_device(ids[index], request);
+      found += request.result[91];
+    end
+    quiet(4000);
+    read_register(REG_UE_COUNT, ue_count);
+    if (ue_count != 32'(found)) begin
+      report_error($sformatf("UE_COUNT %0d after %0d uncorrectable error results", ue_count, found));
+    end
+  endtask
+
+  // Wait for the ring edge at which the node takes the second beat of the next frame sent
+  task automatic wait_second_beat(int beats_before);
+    while (u_ring.beats_in < beats_before + 2) begin
+      @(posedge clk);
+    end
+    @(posedge ring_clk);
+  endtask
+
+  // Drop ring_rst_n at a clk edge, not at a ring edge, for the minimum ring reset
+  task automatic ring_reset_at_clk();
+    @(negedge clk);
+    ring_in_reset = 1;
+    ring_rst_n = 0;
+    for (int edge_count = 0; edge_count < RING_RESET_MIN; edge_count++) begin
+      @(posedge ring_clk);
+      if (edge_count == 2) begin
+        u_ring.reset_port();
+      end
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_in_reset = 0;
+  endtask
+
+  // A CONTROL write that arms inject_parity under an allocation stream, with a ring reset (kind 1) or a core
+  // reset (kind 0) falling a number of clk cycles after the node took its second beat. A ring reset leaves the
+  // stream's sets, and at most one of them may hold the error. A core reset clears the filter and disarms the
+  // field, so a second stream after it must find no error.
+  task automatic write_under_reset(input int kind, input int offset, input int tag);
+    int ids[$];
+    request_t request;
+    bit [1:0] status;
+    bit [31:0] data;
+    bit [31:0] control;
+    bit lost;
+    bit done;
+    int beats_before;
+    longint answered;
+    longint stream_start;
+    longint stream_end;
+    int found;
+    string what;
+    string answer;
+
+    what = $sformatf("%s reset %0d clk cycles after the second beat of a CONTROL write", kind == 1 ? "ring" : "core",
+                     offset);
+
+    // Start from an empty filter with UE_COUNT clear
+    if (kind == 1) begin
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_ports_open();
+      learn_epoch();
+    end
+
+    // Stream allocations and send the write into it
+    post_allocations(tag, 256, ids);
+    idle_cycles(16);
+    done = 0;
+    answered = 0;
+    beats_before = u_ring.beats_in;
+    fork
+      begin
+        u_ring.access(1, REG_CONTROL, 32'h0000_002F, status, data, lost);
+        done = 1;
+        answered = cycle;
+      end
+    join_none
+    wait_second_beat(beats_before);
+    repeat (offset) @(posedge clk);
+    if (kind == 1) begin
+      ring_reset_at_clk();
+    end else begin
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_ports_open();
+    end
+    while (!done) begin
+      @(posedge clk);
+    end
+    if (!lost && status != STATUS_OK && !(kind == 0 && status == STATUS_BUSY)) begin
+      report_error($sformatf("%s: answered with status %0d", what, status));
+    end
+    if (kind == 0) begin
+      ids.delete();
+    end
+    foreach (ids[index]) begin
+      wait_host(ids[index], request);
+    end
+    repeat (4) @(posedge ring_clk);
+    learn_epoch();
+    read_register(REG_CONTROL, control);
+    if (kind == 1 && control[5:0] != 6'h1F && control[5:0] != 6'h0F) begin
+      report_error($sformatf("%s: CONTROL reads %h, neither 0000001f nor 0000000f", what, control));
+    end
+    if (kind == 0 && control[5:0] != CONTROL_RESET[5:0]) begin
+      report_error($sformatf("%s: CONTROL reads %h after the core reset", what, control));
+    end
+
+    // A core reset cleared the stream, so run a second one behind it
+    if (kind == 0) begin
+      post_allocations(tag, 256, ids);
+      foreach (ids[index]) begin
+        wait_host(ids[index], request);
+      end
+    end
+    stream_start = ids.size() > 0 ? script_requests[0][ids[0]].accept_cycle : 0;
+    stream_end = ids.size() > 0 ? script_requests[0][ids[ids.size() - 1]].accept_cycle : 0;
+    quiet(4000);
+
+    // Count the injected errors
+    count_bad_sets(tag, 256, found);
+    answer = lost ? "response lost" : $sformatf("status %0d", status);
+    $display("cycle %0d: %s: %s, %0d sets with an injected error, %0d allocations in %0d cycles", cycle, what,
+             answer, found, ids.size(), stream_end - stream_start + 1);
+    if (found > 1) begin
+      report_error($sformatf("%s: %0d sets with an injected error, at most one allowed", what, found));
+    end
+    if (kind == 0 && found != 0) begin
+      report_error($sformatf("%s: %0d sets with an injected error after the core reset", what, found));
+    end
+    if (kind == 1 && !lost && status == STATUS_OK && answered < stream_end && found != 1) begin
+      report_error($sformatf("%s: write answered with status 0 during the stream, %0d sets with the error", what,
+                             found));
+    end
+  endtask
+
+  // A read of ID with a core reset falling a number of clk cycles after the node took its second beat. The node
+  // must return the response that the core acknowledged, or status 1 with the request data, whole.
+  task automatic read_under_core_reset(input int offset, inout int completed, inout int cut);
+    bit [1:0] status;
+    bit [31:0] data;
+    bit lost;
+    bit done;
+    int beats_before;
+
+    done = 0;
+    beats_before = u_ring.beats_in;
+    fork
+      begin
+        u_ring.access(0, REG_ID, 32'h0, status, data, lost);
+        done = 1;
+      end
+    join_none
+    wait_second_beat(beats_before);
+    repeat (offset) @(posedge clk);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_ports_open();
+    while (!done) begin
+      @(posedge clk);
+    end
+    if (lost) begin
+      report_error($sformatf("read of ID with a core reset %0d clk cycles after its second beat: no response",
+                             offset));
+    end else if (status == STATUS_OK && data != ID_VALUE) begin
+      report_error($sformatf("read of ID with a core reset %0d clk cycles after its second beat: status 0 with %h",
+                             offset, data));
+    end else if (status != STATUS_OK && status != STATUS_BUSY) begin
+      report_error($sformatf("read of ID with a core reset %0d clk cycles after its second beat: status %0d",
+                             offset, status));
+    end
+    completed += !lost && status == STATUS_OK;
+    cut += !lost && status == STATUS_BUSY;
+    learn_epoch();
+  endtask
+
+  task automatic run_reset_access();
+    int completed;
+    int cut;
+
+    // Ring and core resets across a write that arms inject_parity, at each clk cycle of its handshake
+    $display("cycle %0d: ring reset across a CONTROL write under allocations", cycle);
+    for (int offset = 0; offset < HANDSHAKE_CLK_CYCLES; offset++) begin
+      write_under_reset(1, offset, 17'h00A00 + 2 * offset);
+    end
+    $display("cycle %0d: core reset across a CONTROL write under allocations", cycle);
+    for (int offset = 0; offset < HANDSHAKE_CLK_CYCLES; offset++) begin
+      write_under_reset(0, offset, 17'h00B00 + 2 * offset);
+    end
+
+    // Core reset across a read of ID
+    $display("cycle %0d: core reset across a read of ID", cycle);
+    completed = 0;
+    cut = 0;
+    for (int offset = 0; offset < HANDSHAKE_CLK_CYCLES; offset++) begin
+      read_under_core_reset(offset, completed, cut);
+    end
+    $display("cycle %0d: read of ID under a core reset: %0d answered with ID, %0d with status 1", cycle, completed,
+             cut);
+    drain(4000);
+    check_counters(1);
+  endtask
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "disable") begin
+      run_disable();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "reset_access") begin
+      run_reset_access();
+      finish_run();
+    end
+  end
+
   // Reference cases: one step at a time, results and BISnps compared exactly
   bit [95:0] serial_stim[1024];
   bit [511:0] serial_expect[1024];
@@ -3650,7 +4066,7 @@ module guwahati_sf_tb;
     end
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"basic", "serial", "collide", "recall", "region", "ring", "parity", "backpressure",
-                            "reset_core", "reset_ring", "reset_both", "workload"})) begin
+                            "reset_core", "reset_ring", "reset_both", "workload", "disable", "reset_access"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
