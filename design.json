@@ -71,6 +71,8 @@
       "+test=reset_both",
       "+test=ring",
       "+test=parity",
+      "+test=disable",
+      "+test=reset_access",
       "+test=workload"
     ]
   },

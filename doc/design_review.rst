@@ -91,9 +91,17 @@ First review
      - major
      - Four-phase handshake whose idle state is its reset state, each reset
        synchronized into the other domain, and an access cut off by a reset
-       answered with an error.
-     - test=reset_core, test=reset_ring and test=reset_both at minimum length,
-       each in every one of 16 ring cycles of a register write
+       answered with an error. The register file starts an access once per
+       request and never while either reset holds its side. No reset clears
+       its acknowledge, which falls only after the request, so the response
+       stays as written from the acknowledge until the request falls.
+     - * test=reset_core, test=reset_ring and test=reset_both at minimum
+         length, each in every one of 16 ring cycles of a register write
+       * test=reset_access: a ring reset and a core reset at each of 63 clk
+         cycles of a CONTROL write that arms inject_parity under a stream of
+         allocations, at most one injected error each. A response rewritten
+         under the acknowledge cannot be seen in simulation, so the core
+         reset sweep of an ID read checks only the frame words
    * - R7
      - A flipped tag bit sends the recall to the wrong sector, and a second
        host is later granted E while the first still holds it.
@@ -410,12 +418,16 @@ faults below.
      - A 1 in the cycle of a region entry write arms the next write, so a
        second error follows when one was armed. Writing 0 leaves a field as
        it is. After a cut-off CONTROL write, you write the field again
-       before the next write of its kind, and it is then armed once. The RTL
-       already does this.
+       before the next write of its kind, and it is then armed once. The
+       register file performs a CONTROL write at most once, whatever reset
+       comes, so a cut-off write never arms a field twice.
      - * Model tests
          test_region_injection_rearmed_by_the_consuming_write_gives_a_second_error,
          test_writing_zero_leaves_both_injections_armed and
          test_second_arming_adds_no_second_region_error
+       * test=reset_access for the ring reset and the core reset: a CONTROL
+         write that arms inject_parity gives at most one error at every
+         offset, because the register file performs the write once
        * Planned: test=parity, region parity injection step, for the ring
          reset
    * - G5

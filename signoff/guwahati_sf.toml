@@ -114,7 +114,7 @@ reason = "held stable while the request is high, and read in the core only behin
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_regfile.response_status", "u_ring.u_regfile.response_data"]
-reason = "held stable while the acknowledge is high, and read in the ring node only behind the synchronized acknowledge"
+reason = "written only when a request starts, which happens once per request and never while either reset holds the core side, so held from the acknowledge until the request falls, and read in the ring node only behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"

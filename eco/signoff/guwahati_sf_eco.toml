@@ -146,7 +146,7 @@ reason = "held stable while the request is high, and read in the core only behin
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_regfile.response_status", "u_ring.u_regfile.response_data"]
-reason = "held stable while the acknowledge is high, and read in the ring node only behind the synchronized acknowledge"
+reason = "read in the ring node only behind the synchronized acknowledge, and held while the acknowledge is high except at a reset of either domain, which clears the acknowledge while the request is high and lets the register file start the access again and rewrite them; release 1.2.1 keeps this fault"
 
 [[crossing]]
 scheme = "static"
