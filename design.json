@@ -71,8 +71,6 @@
       "+test=reset_both",
       "+test=ring",
       "+test=parity",
-      "+test=disable",
-      "+test=reset_access",
       "+test=workload"
     ]
   },

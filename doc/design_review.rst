@@ -97,11 +97,12 @@ First review
        stays as written from the acknowledge until the request falls.
      - * test=reset_core, test=reset_ring and test=reset_both at minimum
          length, each in every one of 16 ring cycles of a register write
-       * test=reset_access: a ring reset and a core reset at each of 63 clk
-         cycles of a CONTROL write that arms inject_parity under a stream of
-         allocations, at most one injected error each. A response rewritten
-         under the acknowledge cannot be seen in simulation, so the core
-         reset sweep of an ID read checks only the frame words
+       * test=reset_ring and test=reset_core: a ring reset and a core reset
+         at each of 63 clk cycles of a CONTROL write that arms inject_parity
+         under a stream of allocations, at most one injected error each. A
+         response rewritten under the acknowledge cannot be seen in
+         simulation, so the core reset sweep of an ID read checks only the
+         frame words
    * - R7
      - A flipped tag bit sends the recall to the wrong sector, and a second
        host is later granted E while the first still holds it.
@@ -425,9 +426,9 @@ faults below.
          test_region_injection_rearmed_by_the_consuming_write_gives_a_second_error,
          test_writing_zero_leaves_both_injections_armed and
          test_second_arming_adds_no_second_region_error
-       * test=reset_access for the ring reset and the core reset: a CONTROL
-         write that arms inject_parity gives at most one error at every
-         offset, because the register file performs the write once
+       * test=reset_ring and test=reset_core: a CONTROL write that arms
+         inject_parity gives at most one error at every offset of a ring or
+         core reset, because the register file performs the write once
        * Planned: test=parity, region parity injection step, for the ring
          reset
    * - G5

@@ -3708,15 +3708,21 @@ module guwahati_sf_tb;
     learn_epoch();
   endtask
 
-  task automatic run_reset_access();
-    int completed;
-    int cut;
-
-    // Ring and core resets across a write that arms inject_parity, at each clk cycle of its handshake
+  // Ring resets across a write that arms inject_parity, at each clk cycle of its handshake
+  task automatic ring_reset_across_writes();
     $display("cycle %0d: ring reset across a CONTROL write under allocations", cycle);
     for (int offset = 0; offset < HANDSHAKE_CLK_CYCLES; offset++) begin
       write_under_reset(1, offset, 17'h00A00 + 2 * offset);
     end
+    drain(4000);
+    check_counters(1);
+  endtask
+
+  // Core resets across a write that arms inject_parity and across a read of ID
+  task automatic core_reset_across_accesses();
+    int completed;
+    int cut;
+
     $display("cycle %0d: core reset across a CONTROL write under allocations", cycle);
     for (int offset = 0; offset < HANDSHAKE_CLK_CYCLES; offset++) begin
       write_under_reset(0, offset, 17'h00B00 + 2 * offset);
@@ -3734,22 +3740,6 @@ module guwahati_sf_tb;
     drain(4000);
     check_counters(1);
   endtask
-
-  initial begin
-    wait (test_ready);
-    if (test_name == "disable") begin
-      run_disable();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test_name == "reset_access") begin
-      run_reset_access();
-      finish_run();
-    end
-  end
 
   // Reference cases: one step at a time, results and BISnps compared exactly
   bit [95:0] serial_stim[1024];
@@ -4066,7 +4056,7 @@ module guwahati_sf_tb;
     end
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"basic", "serial", "collide", "recall", "region", "ring", "parity", "backpressure",
-                            "reset_core", "reset_ring", "reset_both", "workload", "disable", "reset_access"})) begin
+                            "reset_core", "reset_ring", "reset_both", "workload"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4082,6 +4072,7 @@ module guwahati_sf_tb;
     wait (test_ready);
     if (test_name == "basic") begin
       run_basic();
+      run_disable();
       finish_run();
     end
   end
@@ -4146,6 +4137,7 @@ module guwahati_sf_tb;
     wait (test_ready);
     if (test_name == "reset_core") begin
       run_reset_core();
+      core_reset_across_accesses();
       finish_run();
     end
   end
@@ -4154,6 +4146,7 @@ module guwahati_sf_tb;
     wait (test_ready);
     if (test_name == "reset_ring") begin
       run_reset_ring();
+      ring_reset_across_writes();
       finish_run();
     end
   end
