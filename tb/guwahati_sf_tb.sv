@@ -3635,6 +3635,236 @@ module guwahati_sf_tb;
     u_latency.report(1);
   endtask
 
+  // Results of one sector leave in acceptance order within each queue. Scans the requests finished since a mark,
+  // and skips retries, uncorrectable errors, address and opcode errors and hosts disabled at the time of the check.
+  function automatic int queue_of(request_t request);
+    if (request.port == 1) begin
+      return 2;
+    end
+    return is_release(request.opcode) ? 1 : 0;
+  endfunction
+
+  function automatic bit order_exempt(request_t request);
+    return request.result[95] || request.result[92:90] != 0 || (request.port == 0 && !host_enable[request.host]);
+  endfunction
+
+  task automatic queue_order_check(input line_t sector, input int first, input string what, output int checked);
+    string names[3] = '{"host request", "host release", "device"};
+    int sizes[3];
+    int pairs;
+    int faults;
+    checked = 0;
+    pairs = 0;
+    faults = 0;
+    for (int queue = 0; queue < 3; queue++) begin
+      request_t picked[$];
+      picked.delete();
+      for (int index = first; index < finished.size(); index++) begin
+        if (sector_of(finished[index].addr) == sector && queue_of(finished[index]) == queue &&
+            !order_exempt(finished[index])) begin
+          picked.push_back(finished[index]);
+        end
+      end
+      picked.sort() with (item.accept_cycle);
+      for (int older = 0; older < picked.size(); older++) begin
+        for (int younger = older + 1; younger < picked.size(); younger++) begin
+          pairs++;
+          if (picked[younger].result_cycle < picked[older].result_cycle) begin
+            faults++;
+            report_error($sformatf("%s: %s queue, %s accepted %0d left at %0d, before %s accepted %0d at %0d", what,
+                                   names[queue], request_text(picked[younger]), picked[younger].accept_cycle,
+                                   picked[younger].result_cycle, request_text(picked[older]),
+                                   picked[older].accept_cycle, picked[older].result_cycle));
+          end
+        end
+      end
+      sizes[queue] = picked.size();
+      checked += picked.size();
+    end
+    $display("cycle %0d: %s, sector %h: %0d host requests, %0d releases, %0d device requests, %0d pairs, %0d out of order",
+             cycle, what, sector, sizes[0], sizes[1], sizes[2], pairs, faults);
+  endtask
+
+  // Wait for the BIRsp of a BISnp seen earlier
+  task automatic wait_answer(input int index, string what);
+    longint start;
+    start = cycle;
+    while (index < 0 || !snoops.exists(index) || !snoops[index].answered) begin
+      @(posedge clk);
+      if (cycle > start + 2000) begin
+        report_error($sformatf("%s: BISnp %0d not answered", what, index));
+        return;
+      end
+    end
+  endtask
+
+  // A chain H, P, M, T behind host 0's RD_E, whose BISnp host 3 answers late. P's replay recalls host 0, so M, a
+  // host 0 read, retries on its replay and leaves the middle of the chain. B is sent at an offset after host 3's
+  // BIRsp on one port, so that its tail search falls in the cycles around M's departure. B must park behind T,
+  // the newest request of its queue, and leave after it.
+  task automatic stale_tail(input int port, input int offset, inout int late);
+    request_t request;
+    request_t middle;
+    request_t tail;
+    request_t newest;
+    int mark;
+    int answer;
+    int head_id;
+    int front_id;
+    int middle_id;
+    int tail_id;
+    int device_tail_id;
+    int newest_id;
+    line_t line;
+    string what;
+
+    what = $sformatf("stale tail, %s, offset %0d", port == 0 ? "host" : "device", offset);
+    line = test_line(1, 8'h40 + 8'(32 * port + offset), 17'h00900, 0);
+
+    // Hosts 0 and 3 share the sector
+    host_step(0, u_hosts.OP_RD_S, line, request);
+    host_step(3, u_hosts.OP_RD_S, line | 1, request);
+    while (fills.size() > 0) begin
+      @(posedge clk);
+    end
+
+    // Host 0 takes line 0 in E over host 3, which answers late
+    u_hosts.slow_host = 3;
+    u_hosts.slow_delay = 100;
+    mark = snoop_next;
+    head_id = u_hosts.post(0, u_hosts.OP_RD_E, line);
+    wait_snoop(mark, 3, BISNP_INV_BLK, line, what);
+    answer = find_snoop(mark, 3, BISNP_INV_BLK, line);
+
+    // Park P, M and T, and a device read behind them
+    front_id = u_hosts.post(1, u_hosts.OP_RD_S, line | 1);
+    wait_accepted(what);
+    idle_cycles(2);
+    middle_id = u_hosts.post(0, u_hosts.OP_RD_S, line | 2);
+    wait_accepted(what);
+    idle_cycles(2);
+    tail_id = u_hosts.post(2, u_hosts.OP_RD_S, line | 3);
+    wait_accepted(what);
+    idle_cycles(2);
+    device_tail_id = u_device.post(DRD[1:0], line | 3);
+    wait_accepted(what);
+
+    // Send B at the offset after host 3's BIRsp
+    wait_answer(answer, what);
+    idle_cycles(offset);
+    if (port == 0) begin
+      newest_id = u_hosts.post(1, u_hosts.OP_RD_S, line | 3);
+    end else begin
+      newest_id = u_device.post(DRD[1:0], line | 2);
+    end
+
+    // M retries, and B leaves after the newest older request of its queue
+    wait_host(head_id, request);
+    expect_flags(request, GRANT_E, 1, 1, 0, {what, ", H"});
+    wait_host(front_id, request);
+    expect_flags(request, GRANT_S, 1, 1, 0, {what, ", P"});
+    wait_host(middle_id, middle);
+    expect_flags(middle, GRANT_NONE, 0, middle.result[94], 1, {what, ", M"});
+    if (port == 0) begin
+      wait_host(tail_id, tail);
+      wait_host(newest_id, newest);
+    end else begin
+      wait_device(device_tail_id, tail);
+      wait_device(newest_id, newest);
+    end
+    if (newest.result_cycle < tail.result_cycle) begin
+      late++;
+      report_error($sformatf("%s: B %s accepted %0d left at %0d, before T %s accepted %0d at %0d", what,
+                             request_text(newest), newest.accept_cycle, newest.result_cycle, request_text(tail),
+                             tail.accept_cycle, tail.result_cycle));
+    end
+    u_hosts.slow_host = -1;
+    quiet(3000);
+  endtask
+
+  // Random host and device requests on the four lines of one sector, with every BIRsp 25 cycles after its BISnp.
+  // Neighbours are other sectors of the same set, which hosts read now and then so that allocations evict.
+  task automatic hammer_sector(input int bank, input int set, input int tag, input int neighbours, input int stall,
+                               input int length, inout int checked);
+    line_t sector;
+    int first;
+    int count;
+    string what;
+
+    sector = test_line(bank, set, tag, 0);
+    what = $sformatf("hammer, bank %0d set %0d, %0d neighbours, res1 stalls %0d%%", bank, set, neighbours, stall);
+    $display("cycle %0d: %s, %0d cycles", cycle, what, length);
+    for (int host = 0; host < 4; host++) begin
+      u_hosts.pool[host].delete();
+      for (int line = 0; line < 4; line++) begin
+        u_hosts.pool[host].push_back(sector | line_t'(line));
+        u_hosts.pool[host].push_back(sector | line_t'(line));
+      end
+      for (int other = 1; other <= neighbours; other++) begin
+        u_hosts.pool[host].push_back(test_line(bank, set, tag + other, host));
+      end
+    end
+    u_device.pool.delete();
+    for (int line = 0; line < 4; line++) begin
+      u_device.pool.push_back(sector | line_t'(line));
+    end
+    u_memory.stall_percent[1] = stall;
+    u_memory.stall_max[1] = 12;
+    first = finished.size();
+    u_hosts.traffic_on = 1;
+    u_device.traffic_on = 1;
+    idle_cycles(length);
+    drain(20000);
+    u_memory.stall_percent[1] = 0;
+    queue_order_check(sector, first, what, count);
+    checked += count;
+  endtask
+
+  task automatic run_order();
+    int late;
+    int checked;
+    int retries;
+
+    write_register(REG_CONTROL, 32'h0000_000F);
+    merges_possible = 0;
+
+    // Form 1: a new request's tail search around an entry that leaves by a retry
+    $display("cycle %0d: stale tail around a request retried out of a chain", cycle);
+    late = 0;
+    for (int port = 0; port < 2; port++) begin
+      for (int offset = 0; offset < 24; offset++) begin
+        stale_tail(port, offset, late);
+      end
+    end
+    $display("cycle %0d: stale tail, %0d of 48 newest requests left before the older tail", cycle, late);
+
+    // Same-queue order on one sector under late BIRsps
+    $display("cycle %0d: random traffic on one sector with BIRsps 25 cycles after the BISnp", cycle);
+    u_hosts.snoop_delay_min = 25;
+    u_hosts.snoop_delay_max = 25;
+    u_hosts.answer_from_arrival = 1;
+    u_hosts.issue_percent = 50;
+    u_hosts.weight_read_shared = 20;
+    u_hosts.weight_read_exclusive = 40;
+    u_hosts.weight_read_uncached = 10;
+    u_hosts.weight_write_uncached = 5;
+    u_hosts.weight_store = 30;
+    u_device.issue_percent = 50;
+    u_device.write_percent = 50;
+    checked = 0;
+    retries = retry_results;
+    hammer_sector(1, 77, 17'h00A00, 0, 0, 3000, checked);
+    hammer_sector(2, 78, 17'h00A10, 0, 20, 3000, checked);
+    hammer_sector(0, 79, 17'h00A20, 4, 0, 3000, checked);
+    hammer_sector(3, 80, 17'h00A30, 4, 20, 3000, checked);
+    $display("cycle %0d: hammer, %0d results checked in queue order, %0d retries skipped", cycle, checked,
+             retry_results - retries);
+    u_hosts.answer_from_arrival = 0;
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+    check_counters(1);
+  endtask
+
   initial begin
     clear_state();
     core_reset_edges = 0;
@@ -3650,7 +3880,7 @@ module guwahati_sf_tb;
     end
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"basic", "serial", "collide", "recall", "region", "ring", "parity", "backpressure",
-                            "reset_core", "reset_ring", "reset_both", "workload"})) begin
+                            "reset_core", "reset_ring", "reset_both", "workload", "order"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3754,6 +3984,14 @@ module guwahati_sf_tb;
     wait (test_ready);
     if (test_name == "workload") begin
       run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "order") begin
+      run_order();
       finish_run();
     end
   end
