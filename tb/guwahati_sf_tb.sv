@@ -3702,7 +3702,7 @@ module guwahati_sf_tb;
   // host 0 read, retries on its replay and leaves the middle of the chain. B is sent at an offset after host 3's
   // BIRsp on one port, so that its tail search falls in the cycles around M's departure. B must park behind T,
   // the newest request of its queue, and leave after it.
-  task automatic stale_tail(input int port, input int offset, inout int late);
+  task automatic stale_tail(input int port, input int offset, inout int reached, inout int late);
     request_t request;
     request_t middle;
     request_t tail;
@@ -3778,8 +3778,195 @@ module guwahati_sf_tb;
                              request_text(newest), newest.accept_cycle, newest.result_cycle, request_text(tail),
                              tail.accept_cycle, tail.result_cycle));
     end
+
+    // Count B when its tracker check can fall next to M's departure
+    if (middle.result[95] && newest.accept_cycle >= middle.result_cycle - 5 && newest.accept_cycle <= middle.result_cycle - 1) begin
+      reached++;
+      $display("cycle %0d: %s, B accepted %0d cycles from M's retry", cycle, what,
+               newest.accept_cycle - middle.result_cycle);
+    end
     u_hosts.slow_host = -1;
     quiet(3000);
+  endtask
+
+  // A chain G, H, X, O, A, M, B, D on one sector. H's replay recalls host 1, and the replays behind it park
+  // again. When H has replayed, X recalls host 0, so M and B, host 0 reads, retry, and D takes A as its entry
+  // ahead. A, a host 0 read too, retries in the next round. Host 1 answers after a swept delay, so that in one
+  // point A leaves in the cycle before D's replay looks up its entry ahead. D, a DWR of line 1, must still leave
+  // after O, the older DRD of line 2.
+  task automatic stale_replay(input int delay, inout int reached, inout int inverted);
+    request_t request;
+    request_t front;
+    request_t behind;
+    request_t older;
+    request_t younger;
+    int mark;
+    int head_id;
+    int older_id;
+    int front_id;
+    int middle_id;
+    int behind_id;
+    int younger_id;
+    int first;
+    int count;
+    line_t line;
+    string what;
+
+    what = $sformatf("stale replay, delay %0d", delay);
+    line = test_line(1, 8'h90 + 8'(delay), 17'h00B00, 0);
+    first = finished.size();
+
+    // Host 2 takes line 0
+    host_step(2, u_hosts.OP_RD_S, line, request);
+    while (fills.size() > 0) begin
+      @(posedge clk);
+    end
+
+    // Host 1 takes line 0 in E over host 2, which answers late
+    u_hosts.slow_host = 2;
+    u_hosts.slow_delay = 100;
+    u_hosts.answer_from_arrival = 1;
+    u_hosts.snoop_delay_min = delay;
+    u_hosts.snoop_delay_max = delay;
+    u_memory.data_delay_min = 4;
+    u_memory.data_delay_max = 4;
+    mark = snoop_next;
+    head_id = u_hosts.post(1, u_hosts.OP_RD_E, line);
+    wait_snoop(mark, 2, BISNP_INV_BLK, line, what);
+
+    // Park H, X, O, A, M, B and D behind it
+    void'(u_hosts.post(0, u_hosts.OP_RD_S, line | 1));
+    wait_accepted(what);
+    idle_cycles(2);
+    void'(u_hosts.post(3, u_hosts.OP_RD_E, line | 2));
+    wait_accepted(what);
+    idle_cycles(2);
+    older_id = u_device.post(DRD[1:0], line | 2);
+    wait_accepted(what);
+    idle_cycles(2);
+    front_id = u_hosts.post(0, u_hosts.OP_RD_S, line);
+    wait_accepted(what);
+    idle_cycles(2);
+    middle_id = u_hosts.post(0, u_hosts.OP_RD_S, line | 2);
+    wait_accepted(what);
+    idle_cycles(2);
+    behind_id = u_hosts.post(0, u_hosts.OP_RD_S, line | 3);
+    wait_accepted(what);
+    idle_cycles(2);
+    younger_id = u_device.post(DWR[1:0], line | 1);
+    wait_accepted(what);
+
+    // D leaves after O
+    wait_host(head_id, request);
+    wait_host(front_id, front);
+    wait_host(behind_id, behind);
+    wait_device(older_id, older);
+    wait_device(younger_id, younger);
+    if (younger.result_cycle < older.result_cycle) begin
+      inverted++;
+      report_error($sformatf("%s: memory took D %s accepted %0d at %0d, before O %s accepted %0d at %0d", what,
+                             request_text(younger), younger.accept_cycle, younger.result_cycle, request_text(older),
+                             older.accept_cycle, older.result_cycle));
+    end
+
+    // Count A when it retries in the cycles after B, with D and O still parked
+    if (front.result[95] && behind.result[95] && front.result_cycle >= behind.result_cycle + 1 &&
+        front.result_cycle <= behind.result_cycle + 5 && older.result_cycle > front.result_cycle &&
+        younger.result_cycle > front.result_cycle) begin
+      reached++;
+      $display("cycle %0d: %s, A retried %0d cycles after B", cycle, what, front.result_cycle - behind.result_cycle);
+    end
+
+    u_hosts.slow_host = -1;
+    u_hosts.answer_from_arrival = 0;
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+    u_memory.data_delay_min = 4;
+    u_memory.data_delay_max = 40;
+    quiet(3000);
+    queue_order_check(sector_of(line), first, what, count);
+  endtask
+
+  // J, a host read of an untracked sector S, parks behind the recall of its victim sector. When that recall
+  // has replayed, J replays, allocates and evicts another valid sector, whose holder answers late. N, a new
+  // read of S, is sent at an offset so that its tracker check falls in the cycle in which J's request leaves
+  // while J's entry stays for the victim recall. N must then replay at once and leave before that BIRsp.
+  task automatic victim_tail(input int offset, inout int reached, inout int late);
+    request_t request;
+    request_t parked;
+    request_t newest;
+    int mark;
+    int answer;
+    int victim;
+    int parked_id;
+    int newest_id;
+    int first;
+    int count;
+    line_t sector;
+    line_t evicted;
+    string what;
+
+    what = $sformatf("victim tail, offset %0d", offset);
+    sector = test_line(2, 8'hB0 + 8'(offset), 17'h00C00, 0);
+    evicted = test_line(2, 8'hB0 + 8'(offset), 17'h00C02, 0);
+    first = finished.size();
+
+    // Fill the set: host 1 holds way 0 in E, host 3 the other three ways
+    host_step(1, u_hosts.OP_RD_E, test_line(2, 8'hB0 + 8'(offset), 17'h00C01, 0), request);
+    for (int way = 1; way < 4; way++) begin
+      host_step(3, u_hosts.OP_RD_S, test_line(2, 8'hB0 + 8'(offset), 17'h00C01 + way, 0), request);
+    end
+    while (fills.size() > 0) begin
+      @(posedge clk);
+    end
+
+    // Hold way 0 by a recall of host 1, and park J behind it
+    u_hosts.slow_host = 3;
+    u_hosts.slow_delay = 200;
+    u_hosts.snoop_delay_min = 10;
+    u_hosts.snoop_delay_max = 10;
+    mark = snoop_next;
+    void'(u_hosts.post(2, u_hosts.OP_RD_E, test_line(2, 8'hB0 + 8'(offset), 17'h00C01, 0)));
+    wait_snoop(mark, 1, BISNP_INV_BLK, test_line(2, 8'hB0 + 8'(offset), 17'h00C01, 0), what);
+    answer = find_snoop(mark, 1, BISNP_INV_BLK, test_line(2, 8'hB0 + 8'(offset), 17'h00C01, 0));
+    parked_id = u_hosts.post(0, u_hosts.OP_RD_S, sector);
+    wait_accepted(what);
+
+    // Send N at the offset after host 1's BIRsp
+    wait_answer(answer, what);
+    idle_cycles(offset);
+    newest_id = u_hosts.post(1, u_hosts.OP_RD_S, sector | 1);
+    wait_host(parked_id, parked);
+    wait_host(newest_id, newest);
+    expect_flags(parked, GRANT_S, 1, 1, 0, {what, ", J"});
+
+    // N leaves before the BIRsp of J's victim
+    victim = find_snoop(mark, 3, BISNP_INV_BLK, evicted);
+    if (victim < 0) begin
+      report_error($sformatf("%s: no BISnp to host 3 for victim sector %h", what, evicted));
+    end else begin
+      wait_answer(victim, what);
+      if (newest.result_cycle >= snoops[victim].answer_cycle) begin
+        late++;
+        report_error($sformatf("%s: N %s accepted %0d left at %0d, after the BIRsp of J's victim %h at %0d", what,
+                               request_text(newest), newest.accept_cycle, newest.result_cycle, evicted,
+                               snoops[victim].answer_cycle));
+      end
+    end
+
+    // Count N when it was accepted in the last cycles before J's result
+    if (parked.result[94:93] == 2'b11 && newest.accept_cycle >= parked.result_cycle - 8 &&
+        newest.accept_cycle <= parked.result_cycle - 2) begin
+      reached++;
+      $display("cycle %0d: %s, N accepted %0d cycles before J's result", cycle, what,
+               parked.result_cycle - newest.accept_cycle);
+    end
+
+    u_hosts.slow_host = -1;
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+    quiet(3000);
+    queue_order_check(sector, first, what, count);
   endtask
 
   // Random host and device requests on the four lines of one sector, with every BIRsp 25 cycles after its BISnp.
@@ -3822,6 +4009,7 @@ module guwahati_sf_tb;
 
   task automatic run_order();
     int late;
+    int reached;
     int checked;
     int retries;
 
@@ -3831,12 +4019,43 @@ module guwahati_sf_tb;
     // Form 1: a new request's tail search around an entry that leaves by a retry
     $display("cycle %0d: stale tail around a request retried out of a chain", cycle);
     late = 0;
+    reached = 0;
     for (int port = 0; port < 2; port++) begin
-      for (int offset = 0; offset < 24; offset++) begin
-        stale_tail(port, offset, late);
+      for (int offset = 0; offset < 32; offset++) begin
+        stale_tail(port, offset, reached, late);
       end
     end
-    $display("cycle %0d: stale tail, %0d of 48 newest requests left before the older tail", cycle, late);
+    $display("cycle %0d: stale tail, %0d of 64 points reached the race, %0d newest requests left before the older tail",
+             cycle, reached, late);
+    if (reached == 0) begin
+      report_error("stale tail: no point reached the race");
+    end
+
+    // Form 2: a replay's search for its entry ahead, the cycle after that entry has left
+    $display("cycle %0d: stale entry ahead of a replay", cycle);
+    late = 0;
+    reached = 0;
+    for (int delay = 1; delay <= 16; delay++) begin
+      stale_replay(delay, reached, late);
+    end
+    $display("cycle %0d: stale replay, %0d of 16 points reached the race, %0d DWRs left before the older DRD", cycle,
+             reached, late);
+    if (reached == 0) begin
+      report_error("stale replay: no point reached the race");
+    end
+
+    // Form 3: a new request's tail search in the cycle in which the tail's request leaves for a victim recall
+    $display("cycle %0d: tail whose request leaves while its entry stays for a victim recall", cycle);
+    late = 0;
+    reached = 0;
+    for (int offset = 0; offset < 25; offset++) begin
+      victim_tail(offset, reached, late);
+    end
+    $display("cycle %0d: victim tail, %0d of 25 points reached the race, %0d new requests waited for the victim",
+             cycle, reached, late);
+    if (reached == 0) begin
+      report_error("victim tail: no point reached the race");
+    end
 
     // Same-queue order on one sector under late BIRsps
     $display("cycle %0d: random traffic on one sector with BIRsps 25 cycles after the BISnp", cycle);
