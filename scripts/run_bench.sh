@@ -27,7 +27,7 @@ if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZEROD
 fi
 
 # Run each test, or those named on the command line, with the seed of BENCH_SEED and the plusargs of BENCH_ARGS
-runs=(basic serial collide recall region backpressure reset_core reset_ring reset_both ring parity workload order)
+runs=(basic serial collide recall region backpressure reset_core reset_ring reset_both ring parity workload)
 seed_args=()
 if [ -n "${BENCH_SEED:-}" ]; then
   seed_args=("+verilator+seed+$BENCH_SEED")

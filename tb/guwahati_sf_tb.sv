@@ -4505,7 +4505,7 @@ module guwahati_sf_tb;
     end
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"basic", "serial", "collide", "recall", "region", "ring", "parity", "backpressure",
-                            "reset_core", "reset_ring", "reset_both", "workload", "order"})) begin
+                            "reset_core", "reset_ring", "reset_both", "workload"})) begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4538,6 +4538,7 @@ module guwahati_sf_tb;
     wait (test_ready);
     if (test_name == "collide") begin
       run_collide();
+      run_order();
       finish_run();
     end
   end
@@ -4612,14 +4613,6 @@ module guwahati_sf_tb;
     wait (test_ready);
     if (test_name == "workload") begin
       run_workload();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test_name == "order") begin
-      run_order();
       finish_run();
     end
   end
