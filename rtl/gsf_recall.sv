@@ -70,6 +70,7 @@ module gsf_recall
   logic [1:0]         bank      [RQ_DEPTH];
   logic               ahead_valid [RQ_DEPTH];
   logic [ENTRY_W-1:0] ahead     [RQ_DEPTH];
+  logic [1:0]         chain_left [RQ_DEPTH];
 
   // Free entries offered to the ports; entry 0 is kept for the region sequencer
   logic [RQ_DEPTH-1:0] free;
@@ -146,12 +147,14 @@ module gsf_recall
     end
   end
 
-  // Parking on an entry that has been reused since the tracker saw it waits for nothing
+  // Parking on an entry that has left since the tracker saw it waits for nothing
   logic [3:0][RQ_DEPTH-1:0] park_on;
   logic [RQ_DEPTH-1:0]      free_now;
   logic [RQ_DEPTH-1:0]      decided;
   logic [3:0]               blocker_left;
   logic [RQ_DEPTH-1:0]      request_left;
+  logic [RQ_DEPTH-1:0]      leaving;
+  logic [3:0]               same_sector;
 
   // A request served or dropped while its entry stays for a victim or parity
   // recall leaves its sector's park chain without freeing the entry
@@ -160,13 +163,23 @@ module gsf_recall
       free_now[i]     = state[i] == FREE;
       decided[i]      = 1'b0;
       request_left[i] = 1'b0;
+      leaving[i]      = free_now[i] | ((state[i] == RECALL) & (to_send[i] == 4'b0000) & (awaited[i] == 4'b0000) & ~has_request[i]);
       for (int k = 0; k < 4; k++) begin
         decided[i]      = decided[i] | (action[k].valid & (action[k].entry == ENTRY_W'(i)));
         request_left[i] = request_left[i] | (action[k].valid & (action[k].entry == ENTRY_W'(i)) & ~action[k].free & ~action[k].request);
+        leaving[i]      = leaving[i] | (action[k].valid & (action[k].entry == ENTRY_W'(i)) & (action[k].free | ~action[k].request));
       end
     end
+
+    // The verdict is two cycles old at the update stage, so a blocker whose
+    // replay left in either of those cycles counts as gone
     for (int k = 0; k < 4; k++) begin
-      blocker_left[k] = free_now[INDEX_W'(action[k].blocker)] | (generation[INDEX_W'(action[k].blocker)] != action[k].generation);
+      blocker_left[k] = free_now[INDEX_W'(action[k].blocker)] | (chain_left[INDEX_W'(action[k].blocker)] != 2'b00)
+                        | (generation[INDEX_W'(action[k].blocker)] != action[k].generation);
+
+      // A blocker in the same set with another tag holds the victim of an
+      // allocation, so the request waits for it outside the victim's chain
+      same_sector[k]  = line[INDEX_W'(action[k].blocker)][28:12] == action[k].line[28:12];
       park_on[k]      = '0;
       if (~action[k].wait_sequencer & ~blocker_left[k]) begin
         park_on[k][INDEX_W'(action[k].blocker)] = 1'b1;
@@ -284,6 +297,7 @@ module gsf_recall
         replaying[i]   <= 1'b0;
         recall_held[i] <= 1'b0;
         ahead_valid[i] <= 1'b0;
+        chain_left[i]  <= 2'b00;
 
         // Clear the request of entry 0
         // Entry 0 takes no host or device request, so only the outcome
@@ -323,12 +337,19 @@ module gsf_recall
         end
 
         // Stop waiting on an entry that has replayed or left. When the entry
-        // ahead leaves, take over its own entry ahead, so that the replay
-        // still finds the older requests parked on the sector.
+        // ahead leaves, take over its own entry ahead in the same cycle, so
+        // that the next lookup of the sector finds the chain without it.
         wait_on[i] <= wait_on[i] & ~free_now & ~decided;
-        if (free_now[INDEX_W'(ahead[i])] | request_left[INDEX_W'(ahead[i])]) begin
+        if (leaving[INDEX_W'(ahead[i])]) begin
           ahead[i]       <= ahead[INDEX_W'(ahead[i])];
           ahead_valid[i] <= ahead_valid[i] & ahead_valid[INDEX_W'(ahead[i])];
+        end
+
+        // Mark a replay that leaves its chain for a victim or parity recall,
+        // and drop its entry ahead once no verdict can still name it
+        chain_left[i] <= {chain_left[i][0], request_left[i] & replaying[i]};
+        if (chain_left[i][1]) begin
+          ahead_valid[i] <= 1'b0;
         end
 
         // update-stage outcome
@@ -342,8 +363,10 @@ module gsf_recall
             has_request[i]      <= action[k].request;
 
             // An entry whose request leaves keeps its entry ahead for a
-            // request that parks behind it in the same few cycles
-            if (action[k].request) begin
+            // request that parks behind it in the same few cycles. A new
+            // request that leaves for a victim recall has none, so its stale
+            // entry ahead is dropped before a request parks behind the recall.
+            if (action[k].request | ~replaying[i]) begin
               ahead_valid[i] <= 1'b0;
             end
             if (action[k].free) begin
@@ -356,10 +379,12 @@ module gsf_recall
               state[i]          <= PARKED;
               wait_sequencer[i] <= action[k].wait_sequencer;
               wait_on[i]        <= park_on[k];
-              ahead_valid[i]    <= park_on[k] != '0;
+              ahead_valid[i]    <= (park_on[k] != '0) & same_sector[k];
               ahead[i]          <= action[k].blocker;
               if (~action[k].wait_sequencer & blocker_left[k]) begin
-                ahead_valid[i] <= ahead_valid[INDEX_W'(action[k].blocker)];
+                ahead_valid[i] <= ahead_valid[INDEX_W'(action[k].blocker)]
+                                  & (same_sector[k] | (chain_left[INDEX_W'(action[k].blocker)] != 2'b00)
+                                     | (generation[INDEX_W'(action[k].blocker)] != action[k].generation));
                 ahead[i]       <= ahead[INDEX_W'(action[k].blocker)];
               end
             end
