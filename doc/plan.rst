@@ -1308,11 +1308,14 @@ What each run has shown, and which review findings it covers, is kept in
 Functional ECO
 --------------
 
-A change after release 1.1 is made as a functional ECO on the frozen design's
-routed database. The frozen design is what ``rtl/`` and the flow build, and
-its RTL and scripts stay as they are. The change stands in ``eco/`` as a patch
-to the RTL and a patch to the testbench, with a short note of its reason and
-review cases. ``make eco-all`` takes these steps from a clean checkout:
+A change after a release is made as a functional ECO on that release's routed
+database when it fits the ECO's limits: no frozen cell moved, removed or
+resized, at most 200 added cells and at most 400 nets routed again. A larger
+change is laid out again by the flow from synthesis. The ECO's patches and
+scripts stand in ``eco/``, outside the build, and run at commit bcd4a6f
+(release 1.2.1), where ``rtl/`` holds the frozen design that they start from
+and the scripts stand in ``flow/``, ``scripts/`` and ``signoff/``. There,
+``make eco-all`` takes these steps from a clean checkout:
 
 1. The flow builds the frozen design to its final database, DEF and GDS in
    ``build/flow``, as ``make gds`` does.
@@ -1348,8 +1351,8 @@ review cases. ``make eco-all`` takes these steps from a clean checkout:
 6. ``make eco-final`` fills the rows and writes the final database, DEF,
    netlist and GDS in ``build/eco/flow`` with the flow's own final stage.
 
-``signoff/guwahati_sf_eco.toml`` judges the ECO with the same limits. Its
-frozen table starts from the frozen design's final DEF and keeps placement,
+The ECO's sign-off configuration (``eco/signoff/guwahati_sf_eco.toml``)
+judges it with the same limits. Its frozen table starts from the frozen design's final DEF and keeps placement,
 pins, pin order, outline and ports, and its goals allow no frozen cell to
 move, go or change size, at most 200 added cells and at most 400 nets routed
 again. ``make eco-equivalence`` proves the ECO netlist equal to the patched
