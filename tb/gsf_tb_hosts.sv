@@ -595,17 +595,17 @@ module gsf_tb_hosts (
     end
   endfunction
 
-  // A recall sends one BISnp per host in ascending host order, all with one BI tag. An entry
-  // takes 32 allocations to come back to the same tag, which cannot happen within 150 cycles.
-  // Back-pressure and other recalls can hold a recall's later BISnps for longer, so the cycles
-  // in which the port was ready and idle are counted too, and a pending BISnp leaves few of them.
+  // A recall sends one BISnp per host in ascending host order, all with one BI tag, and the
+  // port never stands ready and idle between its first BISnp and its last, however long
+  // back-pressure or other recalls hold them. A replay can start another recall from the same
+  // entry with the same tag, so a BISnp after an idle cycle of the port starts a new recall.
+  // One sent with no idle cycle between, to a higher host, would be counted with the first.
   function automatic int recall_group(snoop_t snoop);
     int group;
     group = -1;
     foreach (snoops[index]) begin
       if (snoops[index].bi_tag == snoop.bi_tag && snoops[index].epoch_count == snoop.epoch_count) begin
-        if (snoops[index].host < snoop.host &&
-            (snoops[index].cycle + 150 > snoop.cycle || snoops[index].idle_mark + 24 > snoop.idle_mark)) begin
+        if (snoops[index].host < snoop.host && snoops[index].idle_mark == snoop.idle_mark) begin
           group = snoops[index].group;
         end else begin
           group = -1;

@@ -4313,14 +4313,14 @@ module guwahati_sf_tb;
     string what;
 
     what = $sformatf("victim tail, offset %0d", offset);
-    sector = test_line(2, 8'hB0 + 8'(offset), 17'h00C00, 0);
-    evicted = test_line(2, 8'hB0 + 8'(offset), 17'h00C02, 0);
+    sector = test_line(2, 8'hE0 + 8'(offset), 17'h00C00, 0);
+    evicted = test_line(2, 8'hE0 + 8'(offset), 17'h00C02, 0);
     first = finished.size();
 
     // Fill the set: host 1 holds way 0 in E, host 3 the other three ways
-    host_step(1, u_hosts.OP_RD_E, test_line(2, 8'hB0 + 8'(offset), 17'h00C01, 0), request);
+    host_step(1, u_hosts.OP_RD_E, test_line(2, 8'hE0 + 8'(offset), 17'h00C01, 0), request);
     for (int way = 1; way < 4; way++) begin
-      host_step(3, u_hosts.OP_RD_S, test_line(2, 8'hB0 + 8'(offset), 17'h00C01 + way, 0), request);
+      host_step(3, u_hosts.OP_RD_S, test_line(2, 8'hE0 + 8'(offset), 17'h00C01 + way, 0), request);
     end
     while (fills.size() > 0) begin
       @(posedge clk);
@@ -4332,9 +4332,9 @@ module guwahati_sf_tb;
     u_hosts.snoop_delay_min = 10;
     u_hosts.snoop_delay_max = 10;
     mark = snoop_next;
-    void'(u_hosts.post(2, u_hosts.OP_RD_E, test_line(2, 8'hB0 + 8'(offset), 17'h00C01, 0)));
-    wait_snoop(mark, 1, BISNP_INV_BLK, test_line(2, 8'hB0 + 8'(offset), 17'h00C01, 0), what);
-    answer = find_snoop(mark, 1, BISNP_INV_BLK, test_line(2, 8'hB0 + 8'(offset), 17'h00C01, 0));
+    void'(u_hosts.post(2, u_hosts.OP_RD_E, test_line(2, 8'hE0 + 8'(offset), 17'h00C01, 0)));
+    wait_snoop(mark, 1, BISNP_INV_BLK, test_line(2, 8'hE0 + 8'(offset), 17'h00C01, 0), what);
+    answer = find_snoop(mark, 1, BISNP_INV_BLK, test_line(2, 8'hE0 + 8'(offset), 17'h00C01, 0));
     parked_id = u_hosts.post(0, u_hosts.OP_RD_S, sector);
     wait_accepted(what);
 
