@@ -4375,6 +4375,114 @@ module guwahati_sf_tb;
     queue_order_check(sector, first, what, count);
   endtask
 
+  // The victim tail case in bank 1 with J in entry 8. Host 0's RD_E of a sector X in bank 0 recalls host 3, which
+  // answers late, and five host reads parked behind it hold entries 2 to 6, so that the recall of way 0 takes
+  // entry 7 and J takes entry 8. The BISnp of J's victim carries J's entry in its BI tag.
+  task automatic victim_tail_entry(input int offset, inout int reached, inout int late);
+    request_t request;
+    request_t parked;
+    request_t newest;
+    int mark;
+    int answer;
+    int victim;
+    int parked_id;
+    int newest_id;
+    int first;
+    int count;
+    int entry;
+    bit [7:0] set;
+    line_t sector;
+    line_t evicted;
+    line_t way_zero;
+    line_t held;
+    string what;
+
+    what = $sformatf("victim tail in entry 8, offset %0d", offset);
+    set = 8'hB0 + 8'(offset);
+    sector = test_line(1, set, 17'h00E00, 0);
+    way_zero = test_line(1, set, 17'h00E01, 0);
+    evicted = test_line(1, set, 17'h00E02, 0);
+    held = test_line(0, set, 17'h00E10, 0);
+    first = finished.size();
+
+    // Fill the set as in the victim tail case, and give host 3 line 0 of X in E
+    host_step(1, u_hosts.OP_RD_E, way_zero, request);
+    for (int way = 1; way < 4; way++) begin
+      host_step(3, u_hosts.OP_RD_S, test_line(1, set, 17'h00E01 + way, 0), request);
+    end
+    host_step(3, u_hosts.OP_RD_E, held, request);
+    while (fills.size() > 0) begin
+      @(posedge clk);
+    end
+
+    // Hold entries 1 to 6 on X behind host 3's late BIRsp
+    u_hosts.slow_host = 3;
+    u_hosts.slow_delay = 200;
+    u_hosts.snoop_delay_min = 10;
+    u_hosts.snoop_delay_max = 10;
+    mark = snoop_next;
+    void'(u_hosts.post(0, u_hosts.OP_RD_E, held));
+    wait_snoop(mark, 3, BISNP_INV_BLK, held, what);
+    void'(u_hosts.post(0, u_hosts.OP_RD_S, held | 1));
+    wait_accepted(what);
+    for (int host = 1; host < 3; host++) begin
+      for (int line = 0; line < 2; line++) begin
+        void'(u_hosts.post(host, u_hosts.OP_RD_S, held | line_t'(line)));
+        wait_accepted(what);
+      end
+    end
+
+    // Recall way 0 from host 1 in entry 7, and park J in entry 8 behind it
+    mark = snoop_next;
+    void'(u_hosts.post(2, u_hosts.OP_RD_E, way_zero));
+    wait_snoop(mark, 1, BISNP_INV_BLK, way_zero, what);
+    answer = find_snoop(mark, 1, BISNP_INV_BLK, way_zero);
+    parked_id = u_hosts.post(0, u_hosts.OP_RD_S, sector);
+    wait_accepted(what);
+
+    // Send N at the offset after host 1's BIRsp
+    wait_answer(answer, what);
+    idle_cycles(offset);
+    newest_id = u_hosts.post(1, u_hosts.OP_RD_S, sector | 1);
+    wait_host(parked_id, parked);
+    wait_host(newest_id, newest);
+    expect_flags(parked, GRANT_S, 1, 1, 0, {what, ", J"});
+
+    // N leaves before the BIRsp of J's victim
+    entry = -1;
+    victim = find_snoop(mark, 3, BISNP_INV_BLK, evicted);
+    if (victim < 0) begin
+      report_error($sformatf("%s: no BISnp to host 3 for victim sector %h", what, evicted));
+    end else begin
+      entry = int'(snoops[victim].bi_tag[4:0]);
+      if (entry != 8) begin
+        report_error($sformatf("%s: J's victim recalled from entry %0d, expected 8", what, entry));
+      end
+      wait_answer(victim, what);
+      if (newest.result_cycle >= snoops[victim].answer_cycle) begin
+        late++;
+        report_error($sformatf("%s: N %s accepted %0d left at %0d, after the BIRsp of J's victim %h at %0d", what,
+                               request_text(newest), newest.accept_cycle, newest.result_cycle, evicted,
+                               snoops[victim].answer_cycle));
+      end
+    end
+
+    // Count N when its tracker check falls in J's update cycle or the one before
+    if (entry == 8 && parked.result[94:93] == 2'b11 && newest.accept_cycle >= parked.result_cycle - 6 &&
+        newest.accept_cycle <= parked.result_cycle - 4) begin
+      reached++;
+      $display("cycle %0d: %s, N accepted %0d cycles before J's result", cycle, what,
+               parked.result_cycle - newest.accept_cycle);
+    end
+
+    u_hosts.slow_host = -1;
+    u_hosts.snoop_delay_min = 2;
+    u_hosts.snoop_delay_max = 20;
+    quiet(3000);
+    queue_order_check(sector, first, what, count);
+    queue_order_check(sector_of(held), first, what, count);
+  endtask
+
   // Random host and device requests on the four lines of one sector, with every BIRsp 25 cycles after its BISnp.
   // Neighbours are other sectors of the same set, which hosts read now and then so that allocations evict.
   task automatic hammer_sector(input int bank, input int set, input int tag, input int neighbours, input int stall,
@@ -4461,6 +4569,19 @@ module guwahati_sf_tb;
              cycle, reached, late);
     if (reached == 0) begin
       report_error("victim tail: no point reached the race");
+    end
+
+    // Form 3 again, with the leaving request in entry 8 of bank 1
+    $display("cycle %0d: tail whose request leaves from entry 8 while the entry stays for a victim recall", cycle);
+    late = 0;
+    reached = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      victim_tail_entry(offset, reached, late);
+    end
+    $display("cycle %0d: victim tail in entry 8, %0d of 16 points reached the race, %0d new requests waited for the victim",
+             cycle, reached, late);
+    if (reached == 0) begin
+      report_error("victim tail in entry 8: no point reached the race");
     end
 
     // Same-queue order on one sector under late BIRsps
