@@ -121,6 +121,26 @@ foreach span $spans {
 }
 puts "pdn: $keepouts strap pairs with cell density held to $strap_keepout_density%"
 
+# Hold cell density down in the core's north-west corner
+# The rows between the west edge and the north-west macro lie farthest from
+# the VSS bumps, 25 um above their top row and 35 um west of their nearest
+# column, and a clock leaf buffer placed there with its flops dropped VSS by
+# just over 2% at its rail. The screen stops short of the rows' end cells.
+set core_west [expr {double([$core xMin]) / $dbu}]
+set core_north [expr {double([$core yMax]) / $dbu}]
+set north_macro_west [expr {double([$core xMax]) / $dbu}]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && double([$box yMax]) / $dbu > $core_north - $corner_screen_height} {
+        set north_macro_west [expr {min($north_macro_west, double([$box xMin]) / $dbu)}]
+    }
+}
+set screen_west [expr {$core_west + $corner_screen_inset}]
+set screen_east [expr {$north_macro_west - $macro_halo - $corner_screen_inset}]
+create_blockage -region [list $screen_west [expr {$core_north - $corner_screen_height}] $screen_east $core_north] \
+    -max_density $corner_screen_density
+puts "pdn: north-west corner from $screen_west to $screen_east um, $corner_screen_height um deep, with cell density held to $corner_screen_density%"
+
 # Check every supply net
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

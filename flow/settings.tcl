@@ -26,6 +26,9 @@ set m5_strap_pitch 10.8
 set channel_strap_inset 0.8
 set strap_keepout_margin 0.27
 set strap_keepout_density 40
+set corner_screen_height 20.0
+set corner_screen_inset 0.5
+set corner_screen_density 30
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
