@@ -10,15 +10,12 @@ fakeram_256x64 macros, and a region summary mirrored in two more macros
 tracks whole 4 KB regions that one host has streamed. The block is one flat
 ASAP7 level, `guwahati_sf`, at 900 MHz with ten macros.
 
-<img src="doc/figures/layout_s11_units.png" width="480" alt="Final layout of release 1.2.1 from run S11, cells by unit">
+<img src="doc/figures/layout_s14_units.png" width="480" alt="Final layout of release 1.3 from run S14, cells by unit">
 
-The picture is the final layout of release 1.2.1, drawn from the ECO's final
-DEF of run S11 by `make picture LEVEL=eco` (run S12 built the same DEF byte for
-byte): the ten macros in two rows against the north and south edges, and every
-standard cell in the colour of its unit.
-[doc/figures/layout_s11_eco.png](doc/figures/layout_s11_eco.png) marks the
-135 cells of the patch, and
-[doc/figures/layout_s11_routed.png](doc/figures/layout_s11_routed.png) shows
+The picture is the final layout of release 1.3, drawn from the final DEF of
+run S14 by `make picture`: the ten macros in two rows against the north and
+south edges, and every standard cell in the colour of its unit.
+[doc/figures/layout_s14_routed.png](doc/figures/layout_s14_routed.png) shows
 the routed signal layers.
 
 ## Targets and results
@@ -107,33 +104,31 @@ The test command is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutation and coverage
-checks on the frozen design and on the ECO's patched sources, the flow through
-global placement with its equivalence, early sign-off and floorplan checks,
-the model tests, the four-state checks and the bad inputs of the project's
-own checks, side by side, and prints each step's time. `.ci/run` installs what
-it uses and calls it.
+checks, the flow through global placement with its equivalence, early
+sign-off and floorplan checks, the model tests, the four-state check and the
+bad inputs of the project's own checks, in three groups side by side, and
+prints each step's time. `.ci/run` installs what it uses and calls it.
 
 | Target | What it does |
 |---|---|
-| `make gds` | the frozen design from `rtl/` to GDS, each stage saved as a database and DEF |
-| `make eco-all` | the functional ECO of `eco/` on the frozen design's routed database |
-| `make signoff` | both levels from a clean checkout, then both sign-off runs and the project's scripts side by side and the endpoint comparison (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff LEVEL=eco` | GDS, LEF, Liberty, netlists, SPEF and SDC of release 1.2.1, each read back |
-| `make doc-tables LEVEL=eco` | the generated tables of the documents (`DOC_RUN` names the run) |
-| `make picture`, `make routed-picture`, `make eco-picture` | layout pictures of a level |
+| `make gds` | the design from `rtl/` to GDS, each stage saved as a database and DEF |
+| `make signoff` | the design from a clean checkout to GDS, then the whole sign-off run and the project's scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC, each read back |
+| `make doc-tables` | the generated tables of the documents (`DOC_RUN` names the run) |
+| `make picture`, `make routed-picture` | layout pictures |
 | `make bench`, `make bench-starts`, `make model` | the testbench runs, the runs from random start values, the protocol models |
-| `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation of a level |
+| `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation |
 
-Per-level targets take `LEVEL=frozen` (the default) or `LEVEL=eco`. Each stage
-is redone when the content of its inputs changes. Build output goes to
-`build/`.
+Each stage is redone when the content of its inputs changes. Build output
+goes to `build/`. The functional ECO of release 1.2.1 stands in `eco/`,
+outside the build and CI, and runs at commit bcd4a6f
+([eco/README.rst](eco/README.rst)).
 
 ## Tools
 
 The project needs `signoff`, the machine's sign-off command, which judges the
-frozen design from [signoff/guwahati_sf.toml](signoff/guwahati_sf.toml) and
-the ECO from [signoff/guwahati_sf_eco.toml](signoff/guwahati_sf_eco.toml),
-both with the locked limits in
+design from [signoff/guwahati_sf.toml](signoff/guwahati_sf.toml) with the
+locked limits in
 [signoff/guwahati_sf.limits.toml](signoff/guwahati_sf.limits.toml). Only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
 equivalence tools are named in [tools/README.rst](tools/README.rst) with their
