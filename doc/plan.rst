@@ -860,7 +860,7 @@ Clock
 The ``clk`` trunk runs from the middle of the west edge along the spine to the
 east edge, with taps into each bank channel and to the west and east ends.
 Port registers are clocked within 30 ps of the mean clock arrival. The macros'
-clock pins hang on the register tree with a designed early arrival of 46 ps
+clock pins hang on the register tree with a designed early arrival of 41 ps
 at the fast corner (at least 37 ps and at most 60 ps after routing), chosen
 from the hold and read budgets below. The same tree gives about 1.6 times
 that lead at the slow corner.
@@ -961,12 +961,12 @@ constraints raise by 10% to 55 ps. Data leaves a flop on the register clock
 with a clock to output delay of at least 28 ps (SDFHx1 and DFFHQNx1, LVT, FF),
 or 26.6 ps after the 5% early derate. The hold check at the macro is met when
 E + 26.6 - 55 - 8 >= 0, with 8 ps of hold uncertainty, that is for an early
-arrival E of at least 37 ps. The design value of 46 ps leaves 9 ps for the
-difference between the tree's estimate and the routed clock, which has ranged
-from 5 ps under the estimate (run S5) to 9 ps over it (run R6), and hold
-repair covers the rest where wires are short. More early
-arrival would cost the intake stage its time and make the macro inputs harder
-to close, so 60 ps at the fast corner is the upper limit. The clock report of
+arrival E of at least 37 ps. More early arrival would cost the intake stage
+its time and make the macro inputs harder to close, so 60 ps at the fast
+corner is the upper limit. Routed, the ten macros' leads have come out from
+3 ps under the tree's estimate to 17 ps over it (runs S14 and S15), so the
+tree is built for 41 ps, low in the window, and hold repair covers the rest
+where wires are short. The clock report of
 the final layout fails when a macro leads by less than 37 ps at either corner
 or by more than 60 ps at the fast corner.
 

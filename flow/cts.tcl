@@ -73,15 +73,16 @@ proc clock_arrival {pin} {
 
 # Hang each macro on the register tree ahead of the registers
 # The macro inputs need a lead of at least 37 ps at the fast corner, where the
-# tree is fastest, so the lead is set there at 46 ps. Routed, the least lead
-# has come out from 5 ps under this estimate (run S5) to 9 ps over it (run
-# R6). The lead is about 1.6 times larger at the slow corner, which the read
-# cycle gains and the macro inputs lose. Each
+# tree is fastest, and at most 60 ps there, so the lead is set there at 41 ps.
+# Routed, the ten leads have come out from 3 ps under this estimate to 17 ps
+# over it (runs S14 and S15), so the target sits low in the window. The lead
+# is about 1.6 times larger at the slow corner, which the read cycle gains and
+# the macro inputs lose. Each
 # macro gets a buffer beside its clock pin, driven by a relay that stands at
 # the nearest load of an upper tree net, so that the long wire to the macro
 # loads neither the tree nor the other macros. Leaf nets are no candidates,
 # because they arrive with the registers themselves.
-set macro_lead 46.0
+set macro_lead 41.0
 set macro_buffer BUFx12f_ASAP7_75t_L
 set macro_buffer_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set relay_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
