@@ -329,7 +329,7 @@ signoff:
 # each names the run given here.
 # The unit count pairs the final layout with the synthesis, whose names its
 # cells carry.
-DOC_RUN ?= S12, release 1.2.1, commit 774dc32
+DOC_RUN ?= S16, release 1.3, commit 180471d
 TABLES := doc/tables
 
 doc-tables:

@@ -1240,16 +1240,11 @@ timing repair rebuilt with the unit that it feeds, and lists the cells that
 the flow adds by kind (run S6). Taps and fill cells are left out, and
 the layout holds no decap cell. ``make doc-tables`` runs
 ``scripts/unit_cells.py``, which writes the table from the two netlists.
-From release 1.2 on, the final layout is release 1.1's with a functional ECO,
-so its cells carry the names of release 1.1's synthesis: the synthesized
-column is that synthesis, and the ECO's patch (135 cells in run S10) has a
-row of its own, while the buffers of the ECO's repair join the flow's repair
-buffers.
 
 .. include:: tables/unit_cells.rst
 
 The recall queue is the largest unit, because each of its 14 entries holds a
-whole parked request (1,498 of its 2,651 registers). The hold buffers are
+whole parked request (1,498 of its 2,679 registers). The hold buffers are
 about a twelfth of the final count, and most of them sit in the scan chains.
 In run R4, 3,383 of the 4,180 strings of hold buffers end at a flop's scan
 input, where a flop drives its neighbour in the chain with no logic between,

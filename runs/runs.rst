@@ -444,3 +444,54 @@ in this folder.
      - 70,296 frozen, 70,431 ECO final
      - as release 1.1
      - Release 1.2.1
+   * - E4
+     - 4a66376 against a layout of f4e9021 (release 1.2.1's RTL)
+     - the ECO's difference step only: 689 endpoints changed, 6,465 cells to
+       add against the ECO's limit of 200, so release 1.3 is laid out again
+     - +22.4 (flow, layout of release 1.2.1's RTL)
+     - 0.0
+     - not timed
+     - none
+     - none
+     - 63,410 (layout of release 1.2.1's RTL)
+     - 61% final
+     - Release 1.3
+   * - S14
+     - 4a66376
+     - GDS, whole sign-off with ``--record``; SIGNOFF FAIL, 26 passed, failed
+       ir (2.0353% on VSS at a clock leaf buffer in the north-west corner)
+       and mutants (25 of 30)
+     - +12.2
+     - 0.0
+     - +9.1
+     - none
+     - none beyond a stock block's
+     - 62,305
+     - 61.8% final
+     - Release 1.3
+   * - S15
+     - 4819e0a
+     - GDS, whole sign-off with ``--record``; SIGNOFF PASS, 28 passed; the
+       clock report failed (a macro led the registers by 63.4 ps at FF,
+       over the plan's 60 ps)
+     - +20.9
+     - 0.0
+     - +8.8
+     - none
+     - none beyond a stock block's
+     - 62,649
+     - 60.4% final
+     - Release 1.3
+   * - S16
+     - 180471d
+     - GDS, whole sign-off with ``--record``; SIGNOFF PASS, 28 passed, and
+       every project script; release 1.3
+     - +23.6
+     - 0.0
+     - +8.8
+     - none
+     - none beyond a stock block's
+     - 62,649
+     - 60.5% final
+     - Release 1.3
+
