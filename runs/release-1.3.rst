@@ -226,10 +226,12 @@ Before and after
      - 51.1 to 57.4 ps
      - 45.3 to 51.5 ps
 
-Not run
--------
+Hand-off, CI and what was not run
+---------------------------------
 
-No run with the release bars (``--release``) was made for 1.3, and its
-hand-off views were not built and read back (``make handoff``). The CI run on
+No run with the release bars (``--release``) was made for 1.3. The hand-off
+views were built on run S16's build with ``make handoff KEEP_FINAL=1`` and
+every view was read back (70,435 instances without taps and fill, 447,499
+with them; each timing model's worst slack equal to sign-off's). The CI run on
 commit 4819e0a passed 10 of 10 steps in 914 s beside run S15; the commits
 after it change the clock tree stage, the documents and the record.

@@ -65,12 +65,11 @@ place of release 1.2.1".
 
 Closed: the specification and its review, the protocol and reference models,
 the RTL and testbench, the flow from synthesis to GDS, the four repairs with a
-test of each that fails on release 1.2.1, and every target above.
+test of each that fails on release 1.2.1, the hand-off views of 1.3 with
+their read-back (on run S16's build), and every target above.
 signoff/pending is empty.
 
-Open: the hand-off views of 1.3 have not been built and read back (`make
-handoff` builds them from run S16's commit), and no run with the release bars
-was made. These weaknesses are listed with their causes in [tb/README.rst](tb/README.rst)
+Open: no run with the release bars was made for 1.3. These weaknesses are listed with their causes in [tb/README.rst](tb/README.rst)
 and the run records:
 - Five mutants survive (11, 21, 28, 30 and 92 of the draw), each with the
   reason why no port-level test catches it.
