@@ -1120,8 +1120,8 @@ keeps.
      - RO, wrapping
      - [7:0] core resets seen by the ring node
 
-A saturating counter stops at 0xFFFF_FFFF, and a wrapping one goes on from
-0. A write to a read-only register or an access to an unknown address gets
+Bits that the table does not name read as 0. A saturating counter stops at
+0xFFFF_FFFF, and a wrapping one goes on from 0. A write to a read-only register or an access to an unknown address gets
 status 2 and has no effect. Every access while the core is in reset or init
 gets status 1 and has no effect. A write to CONTROL takes effect in one
 ``clk`` cycle, after its request frame has arrived and before its response

@@ -46,6 +46,17 @@ package gsf_tb_pkg;
   localparam bit [31:0] ID_VALUE = 32'h4753_4601;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_001F;
 
+  // Bits of each register that always read as 0
+  function automatic bit [31:0] register_zero_bits(bit [7:0] addr);
+    case (addr)
+      REG_CONTROL: return 32'hFFFF_FFE0;
+      REG_STATUS: return 32'hFFFF_FFF0;
+      REG_UE_LOG: return 32'h7FFF_E000;
+      REG_CORE_RESETS: return 32'hFFFF_FF00;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
   // Ring frame kinds and response status
   localparam bit [1:0] FRAME_READ = 2'd0;
   localparam bit [1:0] FRAME_WRITE = 2'd1;

@@ -155,6 +155,11 @@ module gsf_tb_ring (
         report_error($sformatf("ring response %h data %h%h, request data %h%h", received[0], received[1], received[2],
                                item.beat[1], item.beat[2]));
       end
+      if (item.beat[0][15:14] == FRAME_READ && received[0][9:8] == STATUS_OK &&
+          ({received[1], received[2]} & register_zero_bits(item.beat[0][7:0])) != 0) begin
+        report_error($sformatf("register %h reads %h%h, with bits set under the zero mask %h", item.beat[0][7:0],
+                               received[1], received[2], register_zero_bits(item.beat[0][7:0])));
+      end
     end else if (received[0] != item.beat[0] || received[1] != item.beat[1] || received[2] != item.beat[2]) begin
       report_error($sformatf("ring forwarded %h %h %h, expected %h %h %h", received[0], received[1], received[2],
                              item.beat[0], item.beat[1], item.beat[2]));
