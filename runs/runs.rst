@@ -494,4 +494,15 @@ in this folder.
      - 62,649
      - 60.5% final
      - Release 1.3
-
+   * - F8
+     - 1e1889e
+     - every bench run on seed 1, on the RTL and on a copy with STATUS bit 4
+       set by hand
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - Bits that read as 0 in register reads
