@@ -497,7 +497,8 @@ in this folder.
    * - F8
      - 1e1889e
      - every bench run on seed 1, on the RTL and on a copy with STATUS bit 4
-       set by hand
+       set by hand; basic, ring and parity on a copy with a bit that reads
+       as 0 set in CONTROL, UE_LOG and CORE_RESETS
      - not applicable
      - not applicable
      - not applicable
